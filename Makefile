@@ -1,0 +1,28 @@
+# Bushlark-MVE build
+SHELL := /bin/bash
+export NUM_CORES ?= 8
+SIGNOFF_CONFIG := signoff/bushlark.toml
+
+.PHONY: ci bench function-ci cases cases-check model-check signoff
+
+include flow/flow.mk
+
+# Function checks
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+
+function-ci:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+
+# Reference model and cases
+cases:
+	python3 tests/gen_cases.py
+
+cases-check:
+	python3 tests/gen_cases.py --check
+
+model-check:
+	python3 tests/model_selfcheck.py
+
+# Continuous integration
+ci: function-ci model-check cases-check flow-ci

@@ -1,0 +1,521 @@
+Bushlark-MVE plan
+=================
+
+Bushlark-MVE is an H.263 motion-vector and mode coprocessor for videophone
+encoders, built as a chip of its own in IHP SG13G2. For every macroblock of a
+4CIF picture at 30 frames/s it returns the mode, one or four half-pixel
+vectors and the advanced-intra prediction mode. The host keeps transform and
+entropy coding. The core runs at 135 MHz and both ports at 27 MHz. What is
+seen at the ports is specified in the interface page. This page is the
+specification of the implementation: the units and their contracts, the
+memories, the clocks, the floorplan, the power grid and the budgets that size
+them.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - source
+     - reaches
+   * - ``core_clk``
+     - 7.407 ns
+     - host PLL through the south pad
+     - every core flop and the clock pins of all eight SRAMs
+   * - ``ifc_clk``
+     - 37.037 ns
+     - board buffer through the north pad
+     - pad-side registers, FIFO write side of the pixel port, FIFO read side of the result port
+
+The two clocks are asynchronous. Each reset pin asserts asynchronously. The
+AND of the two pins feeds one ``reset_sync`` in each domain, which releases
+that domain on its own clock. The configuration registers are cleared by the
+core domain's synchronizer like the rest of the core. An earlier plan kept the
+configuration through ``ifc_rst_n`` on a third synchronizer. That plan let an
+asynchronous assertion of ``ifc_rst_n`` change the parser's write enables
+under a running ``core_clk``, so a register could load some bits of a new
+value and not others. The host now resends the configuration after any
+reset. Each domain sees that the other has left reset through a ``sync_cell``,
+and ``pix_ready``, ``res_valid`` and ``irq`` stay low until both have.
+
+Crossings are the Gray pointers of the two FIFOs (``sync_cell`` per bit), the
+two reset-release flags and the interrupt level. The data words of both FIFOs
+are read under a synchronized pointer. Every crossing path is bounded by
+``set_max_delay`` of one ``core_clk`` period with ``-ignore_clock_latency``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - clock
+     - function
+   * - ``bushlark``
+     -
+     - pad ring (49 pads), scan output multiplexer, ``u_core``
+   * - ``bushlark_core``
+     - both
+     - instantiates every unit, the FIFOs, the SRAM wrappers and the reset synchronizers
+   * - ``pixel_port``
+     - ifc
+     - pad-side registers, pixel FIFO write side, ``pix_ready``
+   * - ``packet_parser``
+     - core
+     - header decode, pending and active registers, interrupt causes, routes words to the loaders, enforces flow-control rules
+   * - ``window_loader``
+     - core
+     - packs strip words into window SRAM words, clamps columns, ring of ten strips
+   * - ``current_loader``
+     - core
+     - packs current-macroblock words into one of four slots
+   * - ``search_path``
+     - core
+     - groups the search units below and drives the window and current SRAMs
+   * - ``search_control``
+     - core
+     - descriptor queue, search centre, passes, SRAM addresses and row clamp, write-over-read arbitration, read service for the decision
+   * - ``window_align``
+     - core
+     - selects the candidate rows' ``16 + ROWS - 1`` pixels from a 32-pixel window row
+   * - ``candidate_row``
+     - core
+     - 16 absolute-difference lanes, adder tree, four 8x8 and one 16x16 sum
+   * - ``best_select``
+     - core
+     - lowest key for the 16x16 block and each 8x8 block
+   * - ``halfpel_refine``
+     - core
+     - interpolates the eight half-pixel positions around a winner and feeds them to the candidate rows
+   * - ``decision_path``
+     - core
+     - groups the decision units below and drives ``u_vec`` and ``u_coef``
+   * - ``obmc_decide``
+     - core
+     - overlapped errors ``E1`` and ``E4`` through the read service
+   * - ``intra_unit``
+     - core
+     - row and column sums from the current loader's writes, coefficients, activity and prediction costs
+   * - ``neighbor_store``
+     - core
+     - row-above vectors and modes (``u_vec``), row-above coefficient rows (``u_coef``)
+   * - ``mode_decide``
+     - core
+     - one or four vectors, intra, intra prediction mode
+   * - ``record_builder``
+     - core
+     - ten-byte record into the result FIFO, neighbour updates
+   * - ``result_port``
+     - ifc
+     - result FIFO read side, byte stream, ``res_valid``, ``irq``
+   * - ``sram_64x64``, ``sram_256x64``, ``sram_256x48``
+     - core
+     - kit macro, inactive BIST pins, ``A_BM`` and ``A_DLY`` tied high, output register
+   * - ``clock_gate``
+     - either
+     - ``sg13g2_slgcp_1``, test enable from ``scan_en``
+   * - ``sync_cell``
+     - either
+     - two flops
+   * - ``reset_sync``
+     - either
+     - two flops with asynchronous clear, bypassed in test mode
+   * - ``async_fifo``
+     - both
+     - Gray-pointer FIFO, flop storage, read under the synchronized write pointer
+
+Instance names used by the floorplan and the constraints: ``u_core``, and in
+it ``u_cur0``, ``u_cur1``, ``u_win0`` to ``u_win3``, ``u_vec``, ``u_coef``
+(wrappers, each holding its macro as ``u_mem``), ``u_pix_fifo``,
+``u_res_fifo``, ``u_pixel_port``, ``u_result_port``, ``u_ifc_rst``,
+``u_core_rst``. Pads are ``u_pad_<port>`` with ``_<bit>`` for bus bits, and
+supply pads ``u_pad_<vdd|vss|iovdd|iovss>_<side>``.
+
+Memories
+--------
+
+Every SRAM is single-port and sits in a wrapper with the ports ``clk``,
+``ce``, ``we``, ``addr``, ``wdata`` and ``rdata``. At a rising edge with ``ce``
+at 1 the wrapper writes ``wdata`` if ``we`` is 1 and reads otherwise. The read
+data are captured by the wrapper's output register at the next edge, straight
+from ``A_DOUT``, and ``rdata`` holds them until the register captures the next
+read. The register's clock is gated to the cycle after each read. Reads and writes are whole 64-bit (or 48-bit)
+words, and pixel ``p`` of a word (0 leftmost) sits in bits ``8p+7:8p``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - holds
+     - address
+   * - ``u_cur0``, ``u_cur1``
+     - RM_IHPSG13_1P_64x64_c2_bm_bist
+     - four current macroblocks, columns 0-7 in ``u_cur0``, 8-15 in ``u_cur1``
+     - ``16 slot + row``
+   * - ``u_win0`` to ``u_win3``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - ring of ten strips, 20 ring word columns ``q`` of 8 pixels by 48 rows
+     - SRAM ``q mod 4``, address ``48 (q div 4) + row``
+   * - ``u_vec``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - final mode and four vectors of the row above
+     - ``mx``
+   * - ``u_coef``
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - ``Rw`` of blocks 2 and 3 of the row above, 12 bits a coefficient
+     - ``4 mx + w``
+
+A strip in ring slot ``s`` (0 to 9) occupies ring word columns ``2s`` and
+``2s + 1``. Strips are written in arrival order to consecutive ring slots,
+modulo 10, across row changes. At the start of a row the loader writes the
+generated strip 0 and then strips 1 to 3. A macroblock's window is the four
+consecutive slots from its ``win_base``. Window word column ``w`` (0 to 7) of
+that macroblock is ring word column ``(2 win_base + w) mod 20``. Any four
+consecutive ring word columns lie in the four different window SRAMs, so a
+window row of 32 pixels is one read of each.
+
+Rows of the window are stored as sent, window row ``r`` (0 to 47) being
+picture row ``y - 16 + r``. The row clamp is applied to read addresses: a read
+of window row ``r`` reads ``min(max(r, rmin), rmax)``, with ``rmin = 16`` for
+``my = 0`` (else 0) and ``rmax = 31`` for ``my = height - 1`` (else 47).
+
+Columns are clamped by the loader as it writes. Strip ``j`` of a row has word
+columns starting at picture column ``c0 = 16 j - 24 + 8 w``. A word column
+with ``c0 < 0`` is written with every pixel equal to column 0 of its row,
+which arrives as pixel 0 of word column 1 of strip 1. A word column with
+``c0 >= W`` is written with column ``W - 1`` of its row, which is pixel 7 of
+the word column with ``c0 = W - 8``. That word column is in strip
+``width + 1``, and strip ``width + 2`` follows it in the next packet, so the
+loader keeps the 48 edge pixels of the current row of macroblocks in
+registers.
+
+The loader writes a whole word in one cycle. A write takes the cycle from the
+reads of every SRAM of its kind, so the search stalls for that cycle.
+
+Core contract
+-------------
+
+The units below meet at fixed signals, all on ``core_clk`` with the core
+reset ``rst_n``. ``bushlark_core`` connects ``search_path``, ``decision_path``,
+the loaders, the parser and the SRAM wrappers. ``search_path`` drives the
+window SRAMs on ``win_ce[3:0]``, ``win_we[3:0]``, ``win_addr[31:0]``,
+``win_wdata[255:0]`` and ``win_rdata[255:0]``, and the current SRAMs on
+``cur_ce[1:0]``, ``cur_we[1:0]``, ``cur_addr[11:0]``, ``cur_wdata[127:0]``
+and ``cur_rdata[127:0]``, SRAM ``i`` in slice ``i`` of each bus.
+``decision_path`` drives ``u_vec`` on ``vec_ce``, ``vec_we``, ``vec_addr[7:0]``,
+``vec_wdata[63:0]`` and ``vec_rdata[63:0]``, and ``u_coef`` on ``coef_ce``,
+``coef_we``, ``coef_addr[7:0]``, ``coef_wdata[47:0]`` and
+``coef_rdata[47:0]``. Vectors are 7-bit two's-complement half-pixel values. A
+pulse is one cycle long.
+
+Loaders to search and intra
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``win_wr_valid``
+     - 1
+     - write this cycle; it always takes the cycle
+   * - ``win_wr_sram``
+     - 2
+     - window SRAM index
+   * - ``win_wr_addr``
+     - 8
+     - word address
+   * - ``win_wr_data``
+     - 64
+     - eight pixels
+   * - ``cur_wr_valid``
+     - 1
+     - write this cycle; it always takes the cycle
+   * - ``cur_wr_sram``
+     - 1
+     - 0 for ``u_cur0``, 1 for ``u_cur1``
+   * - ``cur_wr_addr``
+     - 6
+     - ``16 slot + row``
+   * - ``cur_wr_data``
+     - 64
+     - eight pixels
+   * - ``mb_loaded``
+     - 1
+     - pulse: every write of a data packet has been made
+   * - ``mb_x``, ``mb_y``
+     - 6, 6
+     - macroblock position
+   * - ``mb_last_in_row``, ``mb_last_in_pic``
+     - 1, 1
+     - ``mx = width - 1``; and ``my = height - 1``
+   * - ``mb_slot``
+     - 2
+     - current slot
+   * - ``mb_win_base``
+     - 4
+     - ring slot of the window's first strip
+
+The current macroblock's 32 writes to a slot all come before its
+``mb_loaded`` and after the previous ``mb_loaded``. The loaders never write a
+slot or strip that a macroblock in flight still reads, so the engine needs no
+hazard check.
+
+Configuration to every unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``cfg_width[5:0]``, ``cfg_height[5:0]``, ``cfg_annex_d``, ``cfg_annex_f``,
+``cfg_annex_i``, ``cfg_zero_bias[15:0]``, ``cfg_intra_bias[15:0]``,
+``cfg_four_bias[15:0]``. The active set changes only while no macroblock is
+in flight.
+
+Search to decision
+~~~~~~~~~~~~~~~~~~
+
+After the half-pixel step of macroblock ``n``, ``search_control`` starts the
+decision of ``n - 1`` (if it is pending) and then, if ``n`` is last in its row,
+the decision of ``n``. The decision side takes every ``dec_`` value at
+``dec_start``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``dec_start``
+     - 1
+     - to decision
+     - pulse, only while ``dec_ready`` is 1
+   * - ``dec_mb_x``, ``dec_mb_y``, ``dec_last_in_row``, ``dec_last_in_pic``, ``dec_slot``
+     - 6, 6, 1, 1, 2
+     - to decision
+     - descriptor of the macroblock decided
+   * - ``dec_mv16_x``, ``dec_mv16_y``
+     - 7, 7
+     - to decision
+     - ``MV16``
+   * - ``dec_mv8_x``, ``dec_mv8_y``
+     - 28, 28
+     - to decision
+     - ``MV8[k]`` in bits ``7k+6:7k``
+   * - ``dec_sad16``
+     - 16
+     - to decision
+     - ``SAD16``
+   * - ``dec_right_valid``
+     - 1
+     - to decision
+     - 0 for the last macroblock of a row
+   * - ``dec_right_mv_x``, ``dec_right_mv_y``
+     - 7, 7
+     - to decision
+     - right neighbour's ``MV16``
+   * - ``dec_ready``
+     - 1
+     - to search
+     - the decision side is idle
+   * - ``dec_rd_done``
+     - 1
+     - to search
+     - pulse: the decision needs no more reads, the search may go on
+
+Read service
+~~~~~~~~~~~~
+
+Between ``dec_start`` and ``dec_rd_done`` the decision side reads the window
+and current SRAMs of the macroblock being decided through
+``search_control``, which applies that macroblock's ring base, slot and row
+clamp. Data return in request order, each with its tag.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - direction
+     - meaning
+   * - ``rd_req``
+     - 1
+     - to search
+     - a read is requested
+   * - ``rd_row``
+     - 6
+     - to search
+     - window row 0 to 47, before the clamp
+   * - ``rd_wcol``
+     - 3
+     - to search
+     - first window word column; word columns past 7 return unspecified pixels
+   * - ``rd_cur_row``, ``rd_cur_half``
+     - 4, 1
+     - to search
+     - current row 0 to 15 and half (0: columns 0-7)
+   * - ``rd_tag``
+     - 8
+     - to search
+     - returned with the data
+   * - ``rd_gnt``
+     - 1
+     - to decision
+     - the request is taken this cycle
+   * - ``rd_valid``
+     - 1
+     - to decision
+     - data of one earlier request
+   * - ``rd_win``
+     - 256
+     - to decision
+     - 32 pixels from window word column ``rd_wcol``
+   * - ``rd_cur``
+     - 64
+     - to decision
+     - eight current pixels
+   * - ``rd_tag_out``
+     - 8
+     - to decision
+     - the request's tag
+
+Decision to result FIFO and loaders
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rec_valid``, ``rec_data[79:0]`` (byte ``k`` in bits ``8k+7:8k``),
+``rec_last_in_pic`` and ``rec_ready`` (FIFO not full). A record is built at
+``rec_valid and rec_ready``. The loaders and the parser count built records
+to enforce the flow-control rules of the interface page, and the parser sets
+the picture cause on a built record with ``rec_last_in_pic``.
+
+Macroblock schedule
+-------------------
+
+In steady state, the period of macroblock ``n`` holds the integer search of
+``n``, its half-pixel step and the decision of ``n - 1``. The data packet of
+``n + 1`` is loaded meanwhile. The last macroblock of a row is decided in its
+own period, right after its half-pixel step.
+
+The integer search covers ``ROWS`` horizontal offsets and one vertical offset
+in a pass of 16 cycles, one window row a cycle. Candidate row ``k`` of a pass
+takes pixels ``s + k`` to ``s + k + 15`` of the window row, and all rows take
+the same 16 current pixels. With ``ROWS = 8`` the 31 horizontal offsets take
+four passes, and the search takes ``4 x 31 x 16 = 1,984`` cycles. That figure
+holds for every ``ROWS`` from 8 to 10, because ``ceil(31 / ROWS)`` is 4 for
+each. Eight rows are built, since more rows would add area without a pass
+scheme to use them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - integer search, 124 passes
+     - 1,984
+   * - write stalls, 128 writes a packet
+     - 128
+   * - half-pixel step, 18 rows for ``B16`` and 10 for each 8x8 block
+     - 58 + pipeline
+   * - overlapped reads, two configurations of four blocks, 37 rows a block
+     - 296 + pipeline
+   * - pipeline fill and decision arithmetic
+     - about 60
+   * - total, with ``annex_f`` at 1
+     - about 2,560
+
+The pixel port carries 513 words, 2,565 core cycles, for each macroblock
+after the first of a row, so at full port rate the core is not the bound
+inside a row. Over a 4CIF row the port carries ``44 x 513 + 2 x 384 = 23,340``
+words, 2,652 core cycles a macroblock, against the 2,841 that 30 frames/s
+allows.
+
+A record's latency counts from the later of its own packet's last word and
+its right neighbour's (its own at a row end). The last word of packet ``n`` is
+taken only once record ``n - 3`` is built, so at most one macroblock waits
+ahead of the one being searched, and the bound is about three periods, 8,100
+cycles, against the limit of 10,800.
+
+Timing budget
+-------------
+
+At the slow corner a read of the 256x64 and 64x64 macros takes 5.15 to
+5.40 ns and of the 256x48 macro up to 5.57 ns, 5.85 ns with the 5% late
+derate. Setup uncertainty takes 0.222 ns and the scan flop's setup about
+0.32 ns, leaving about 1.0 ns for the wire to the capture flop and skew. The
+output register therefore sits in the SRAM's channel, fed straight from
+``A_DOUT``. The SRAM inputs need 1.0 to 1.1 ns of hold at the slow corner, so
+each gets about one delay cell even with the SRAM clock leading by the full
+skew limit (about 580 cells). Every other path in the core starts at a flop.
+The window read fans out to 128 lanes and the current row to all of them, so
+each passes a register stage at the array's edge before it fans out.
+
+Pixel inputs are budgeted 24.1 ns of the 37.04 ns period (65%), leaving
+12.9 ns for the input pad and the pad-side register, and the same for
+``pix_ready`` from its register. Result outputs and ``irq`` have 22.2 ns after
+14.8 ns of output delay, and ``res_ready`` 20.3 ns after its 16.7 ns.
+``pix_ready`` comes straight from a flop, computed a cycle ahead from the
+FIFO's free space.
+
+Pads and die
+------------
+
+There are 49 pads. West holds ``pix_data[7:0]``, ``pix_valid`` and
+``pix_ready`` at its north end. North holds ``ifc_clk``, ``ifc_rst_n`` and
+``pix_data[15:8]`` at its west end. East holds ``res_data[7:0]``,
+``res_valid`` and ``res_ready``. South holds ``core_clk``, ``core_rst_n``,
+``test_mode``, ``scan_en`` and ``irq``. Each side has one core supply pair,
+and west, north and east one I/O supply pair: 14 pads on west, north and
+east, and 7 on south. Inputs use ``sg13g2_IOPadIn`` and the 11 outputs
+``sg13g2_IOPadOut16mA``.
+
+The die is square, and its side is the larger of the core-limited and the
+pad-limited sizes, fixed at RTL freeze. The core-limited core side is
+``sqrt((cell area + 637,731 um2) / 0.52)``. The die adds the pad ring
+(180 um), the bond pads (70 um) and the seal ring offset on each side. The
+pad-limited size follows from the busiest side: 14 pads of 80 um and two
+corners of 180 um, 1,480 um, plus the bond pads and seal ring. With about
+650,000 um2 of cells the core is about 1,570 um square and sets the size.
+
+Floorplan
+---------
+
+The data flows from west to east. The eight SRAMs stand in one column along
+the west edge of the core, in four facing pairs. The upper SRAM of a pair is
+unflipped (pins down) and the lower is mirrored about x (pins up), so their
+pins face the channel between them. From north to south: ``u_win0`` and
+``u_win1``, ``u_win2`` and ``u_win3``, ``u_cur0`` and ``u_cur1``, ``u_vec``
+and ``u_coef``. The SRAMs block Metal1 to Metal4, so every net of a channel
+leaves through its east mouth on Metal3 and Metal5. A window or current
+channel carries about 280 nets (128 registered read bits, 128 write bits,
+address and enables), and is 120 um wide. The ``u_vec`` and ``u_coef`` channel
+carries fewer and is 80 um wide. No SRAM is rotated, because its Metal2 pins
+must leave vertically. The interface logic, the parser and the loaders sit in
+the north-west corner above the column, near the pixel pads. The search array
+stands east of the window and current pairs, with ``window_align`` at the
+channel mouths. The decision units, the record builder and ``result_port`` lie
+towards the east pads. Halos and soft blockages keep logic out of the channel
+mouths.
+
+Clock tree
+----------
+
+The core tree starts at the south pad and reaches every flop and SRAM clock
+pin. The three SRAM shapes have different internal delays, and their inputs
+need up to 1 ns of hold at the slow corner, so the SRAM clock pins are held to
+the flops' tree and may lead it within the 0.6 ns skew limit. The interface
+tree stays short at the pad-side registers. Insertion from each clock pad is
+at most 3.5 ns, skew at most 0.6 ns across the flops and SRAM clock pins of
+each domain, and hold buffers stay under 8% of the cell area.
+
+Power
+-----
+
+A ring on TopMetal1 and TopMetal2 is fed by the four core supply pairs. The
+grid uses Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2. Metal5
+straps cross each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5.
+Static IR drop is at most 3% of the supply on each rail, fed from the supply
+pads. The chip is one flat level, so the whole 3% belongs to it.
