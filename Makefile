@@ -19,7 +19,10 @@ cases:
 	python3 tests/gen_cases.py
 
 cases-check:
-	python3 tests/gen_cases.py --check
+	rm -rf build/cases-check
+	python3 tests/gen_cases.py build/cases-check
+	diff -r -x README tests/cases build/cases-check
+	@echo "cases: tests/cases equals the generator's output"
 
 model-check:
 	python3 tests/model_selfcheck.py
