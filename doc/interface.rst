@@ -355,7 +355,8 @@ positions ``p``: position 0 is the winner itself, and positions 1 to 8 add
 The key is the same as in the integer search, on the half-pixel SAD of the
 same block. The lowest key wins, and among equal keys the lower ``p``. The
 results are ``MV16`` with its raw ``SAD16 = SAD(B16, MV16)`` (without the bias)
-and ``MV8[k]`` for ``k = 0`` to 3. Every component lies between -47 and +47.
+and ``MV8[k]`` for ``k = 0`` to 3. Every horizontal component lies between -47
+and +47 and every vertical one between -31 and +31.
 
 Decision
 --------

@@ -167,8 +167,9 @@ words, and pixel ``p`` of a word (0 leftmost) sits in bits ``8p+7:8p``.
      - ``mx``
    * - ``u_coef``
      - RM_IHPSG13_1P_256x48_c2_bm_bist
-     - ``Rw`` of blocks 2 and 3 of the row above, 12 bits a coefficient
-     - ``4 mx + w``
+     - ``Rw`` of blocks 2 and 3 of the row above, 12 bits a coefficient; the
+       coefficients of each current slot until its decision
+     - ``4 mx + w``; ``192 + 16 slot + w``
 
 A strip in ring slot ``s`` (0 to 9) occupies ring word columns ``2s`` and
 ``2s + 1``. Strips are written in arrival order to consecutive ring slots,
