@@ -3,7 +3,9 @@ SHELL := /bin/bash
 export NUM_CORES ?= 8
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: ci bench function-ci cases cases-check model-check signoff
+.PHONY: all ci bench function-ci cases cases-check model-check signoff
+
+all: ci
 
 include flow/flow.mk
 

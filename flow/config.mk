@@ -1,0 +1,67 @@
+# Bushlark flow settings
+
+# BUSHLARK_ROOT is the project's root, set by flow/flow.mk.
+BUSHLARK_RTL ?= $(BUSHLARK_ROOT)/rtl
+
+# Design
+export DESIGN_NAME = bushlark
+export DESIGN_NICKNAME = bushlark
+export PLATFORM = ihp-sg13g2
+export VERILOG_FILES = $(sort $(wildcard $(BUSHLARK_RTL)/*.sv))
+export SDC_FILE = $(BUSHLARK_ROOT)/constraints/bushlark_func.sdc
+export BUSHLARK_FLOW_SDC = 1
+
+# Kit views
+KIT = $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAMS = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(SRAMS),$(KIT)/lef/$(m).lef) \
+                         $(KIT)/lef/sg13g2_io.lef $(KIT)/lef/bondpad_70x70.lef
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(SRAMS),$(KIT)/lib/$(m)_slow_1p08V_125C.lib) \
+                              $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(KIT)/lib/$(m)_fast_1p32V_m55C.lib) \
+                              $(KIT)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(KIT)/lib/$(m)_typ_1p20V_25C.lib) \
+                             $(KIT)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+export ADDITIONAL_LIBS = $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(KIT)/gds/$(m).gds) \
+                        $(KIT)/gds/sg13g2_io.gds $(KIT)/gds/bondpad_70x70.gds
+
+# Corners
+# Synthesis maps at the slow corner, where the targets bind.
+export CORNERS = slow fast
+export LIB_FILES = $(SLOW_LIB_FILES)
+
+# Synthesis
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7407
+export REMOVE_ABC_BUFFERS = 1
+export SYNTH_MEMORY_MAX_BITS = 4096
+# Pad cells would otherwise serve ABC as buffers.
+export DONT_USE_CELLS += sg13g2_IOPad*
+export DONT_BUFFER_PORTS = 1
+export SKIP_REPORT_METRICS = 1
+
+# Floorplan
+export BUSHLARK_UTILIZATION = 0.52
+export BUSHLARK_PAD_PITCH = 80
+export BUSHLARK_PAD_LENGTH = 180
+export BUSHLARK_BONDPAD = 70
+export BUSHLARK_SEALRING = 70
+export BUSHLARK_CORE_MARGIN = 40
+export PLACE_SITE = CoreSite
+
+# SRAM column
+export BUSHLARK_WIDE_CHANNEL = 120
+export BUSHLARK_NARROW_CHANNEL = 80
+export BUSHLARK_PAIR_GAP = 12
+export BUSHLARK_MACRO_HALO = 10
+
+# Placement
+export PLACE_DENSITY = 0.65
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Routing
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5

@@ -1,0 +1,108 @@
+# Bushlark implementation flow
+
+BUSHLARK_ROOT := $(CURDIR)
+FLOW_DIR ?= build/flow
+FLOW_CPUS ?= 0-7
+export NUM_CORES ?= 8
+STAMP := flow/stamp.sh
+
+# Flow settings, shared with ORFS
+include flow/config.mk
+
+ORFS_WORK := $(abspath $(FLOW_DIR))/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/bushlark/base
+ORFS := taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(BUSHLARK_ROOT)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	BUSHLARK_ROOT=$(BUSHLARK_ROOT) BUSHLARK_RTL=$(abspath $(BUSHLARK_RTL)) NUM_CORES=$(NUM_CORES)
+
+# Run-time copies of the SRAM views
+# The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a pF
+# library, which stops repair_design (RSZ-0169). The copies give the 0.064 pF
+# that the delay tables reach.
+FLOW_LIBS := $(FLOW_DIR)/libs
+SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(FLOW_LIBS)/$(m)_slow_1p08V_125C.lib)
+SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(FLOW_LIBS)/$(m)_fast_1p32V_m55C.lib)
+
+$(FLOW_LIBS)/%.lib: $(KIT)/lib/%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance *: *"6.4e-14"/max_capacitance : "0.064"/' $< > $@
+	@grep -q 'max_capacitance : "0.064"' $@ || { echo "flow: no SRAM limit replaced in $@"; exit 1; }
+
+# Stage sessions read their settings from the environment
+export BUSHLARK_FLOW_SDC = 1
+export FLOW_DIR
+export PLATFORM_DIR = $(KIT)
+export SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
+export FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) $(KIT)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+OPENROAD_RUN := taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(NUM_CORES)
+# The congestion map is drawn by the GUI, which runs without a display
+OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES)
+
+SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/stamps/synth_settings.mk constraints/bushlark_func.sdc
+COMMON_INPUTS := flow/common.tcl flow/config.mk constraints/bushlark_func.sdc
+
+.PHONY: synth floorplan place groute flow-ci flow-checks FORCE
+
+synth: $(FLOW_DIR)/1_synth.odb
+floorplan: $(FLOW_DIR)/6_pdn.odb
+place: $(FLOW_DIR)/8_dplace.odb
+groute: $(FLOW_DIR)/9_groute.odb
+
+# Synthesis under ORFS
+# Only the settings ahead of the floorplan's count, so that a later stage's
+# setting does not rerun synthesis.
+$(FLOW_DIR)/stamps/1_synth.sha: FORCE
+	@mkdir -p $(@D)
+	@sed '/^# Floorplan/,$$d' flow/config.mk > $(FLOW_DIR)/stamps/synth_settings.mk
+	@$(STAMP) $@ $(SYNTH_INPUTS)
+
+$(FLOW_DIR)/1_synth.odb: $(FLOW_DIR)/stamps/1_synth.sha
+	@echo "flow: synthesis of $(words $(VERILOG_FILES)) files"
+	@mkdir -p $(FLOW_DIR)/logs
+	$(ORFS) clean_synth
+	/usr/bin/time -f "flow: synth took %e s" $(ORFS) synth
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_DIR)/synth.v
+	cp $(ORFS_WORK)/reports/ihp-sg13g2/bushlark/base/synth_stat.txt $(FLOW_DIR)/logs/synth_stat.txt
+
+# Own stages, each reading the previous database
+# stage name, script, previous database, extra inputs, runner
+define flow_stage
+$(FLOW_DIR)/stamps/$(1).sha: FORCE $(FLOW_DIR)/$(3).odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
+	@$$(STAMP) $$@ flow/$(2).tcl $(FLOW_DIR)/$(3).odb $(COMMON_INPUTS) $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) $(4)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/stamps/$(1).sha
+	@echo "flow: stage $(1)"
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	/usr/bin/time -f "flow: $(1) took %e s" \
+		env STAGE_INPUT=$(FLOW_DIR)/$(3).odb STAGE_OUTPUT=$$@.partial \
+		$(or $(5),$(OPENROAD_RUN)) flow/$(2).tcl > $(FLOW_DIR)/logs/$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_DIR)/logs/$(1).log; exit 1; }
+	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/$(1).log || true
+	mv $$@.partial $$@
+endef
+
+$(eval $(call flow_stage,2_floorplan,floorplan,1_synth,))
+$(eval $(call flow_stage,3_pads,pads,2_floorplan,))
+$(eval $(call flow_stage,4_macros,macros,3_pads,))
+$(eval $(call flow_stage,5_scan,scan,4_macros,))
+$(eval $(call flow_stage,6_pdn,pdn,5_scan,))
+$(eval $(call flow_stage,7_gplace,global_place,6_pdn,))
+$(eval $(call flow_stage,8_dplace,detail_place,7_gplace,))
+$(eval $(call flow_stage,9_groute,global_route,8_dplace,,$(OPENROAD_GUI)))
+
+# CI checks on the placed database
+# Fail on an SDC name that matches nothing, which the timer only warns about.
+flow-checks: $(FLOW_DIR)/8_dplace.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
+	@mkdir -p $(FLOW_DIR)/logs
+	env STAGE_INPUT=$(FLOW_DIR)/8_dplace.odb \
+		$(OPENROAD_RUN) flow/check_placed.tcl > $(FLOW_DIR)/logs/check_placed.log 2>&1 \
+		|| { grep -h '^check: ' $(FLOW_DIR)/logs/check_placed.log; tail -n 5 $(FLOW_DIR)/logs/check_placed.log; exit 1; }
+	@grep -h '^check: ' $(FLOW_DIR)/logs/check_placed.log
+	@if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_DIR)/logs/check_placed.log; then \
+		echo "check: FAIL sdc names that match nothing"; exit 1; fi
+	@echo "check: pass sdc every name matches"
+	taskset -c $(FLOW_CPUS) openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/8_dplace.odb
+
+flow-ci: flow-checks
+	signoff run signoff/bushlark.toml --early $(FLOW_DIR)/8_dplace.odb
