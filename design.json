@@ -66,8 +66,7 @@
   "timescale": "1ns/1ps",
   "plusargs": [
    "+test=workload",
-   "+test=edges_d0",
-   "+test=edges_d1",
+   "+test=edges",
    "+test=annex",
    "+test=plain",
    "+test=tiny",
@@ -76,7 +75,8 @@
    "+test=reset_core",
    "+test=reset_ifc",
    "+test=backpressure",
-   "+test=pause"
+   "+test=pause",
+   "+test=margins"
   ]
  },
  "spec": "doc/interface.rst",

@@ -50,7 +50,7 @@ module bushlark_tb;
 
   // Run settings
   string test_name = "";
-  string case_name = "";
+  string case_names [$];
   real core_period_ns = 7.407;
   int unsigned seed = 1;
   int unsigned random_state = 32'h1234_5678;
@@ -225,6 +225,7 @@ module bushlark_tb;
   // Read the plusargs and split the periods
   task automatic read_settings();
     int total_ps;
+    string case_list;
     if (!$value$plusargs("test=%s", test_name))
       fail("no +test= given");
     if (!$value$plusargs("period_ns=%f", core_period_ns))
@@ -251,14 +252,18 @@ module bushlark_tb;
     ifc_cycle_ns = ifc_high_ns + ifc_low_ns;
 
     case (test_name)
-      "workload", "edges_d0", "edges_d1", "annex", "plain", "tiny", "cfg_change", "bad_header":
-        case_name = test_name;
+      "workload", "annex", "plain", "tiny", "cfg_change", "bad_header", "margins":
+        case_names = '{test_name};
+      // Stream both edge cases in one run. The second begins with its own
+      // configuration packet, which takes effect at its first picture.
+      "edges":
+        case_names = '{"edges_d0", "edges_d1"};
       "reset_core", "reset_ifc", "pause":
-        case_name = "small";
+        case_names = '{"small"};
       // Hold the result port on the workload case. A picture needs at least
       // eight macroblocks before a full result buffer can stop the pixel port.
       "backpressure":
-        case_name = "workload";
+        case_names = '{"workload"};
       default:
         fail($sformatf("unknown test %s", test_name));
     endcase
@@ -267,48 +272,85 @@ module bushlark_tb;
       ready_percent = 55;
       check_latency = 1'b0;
     end
+    case_list = case_names[0];
+    for (int i = 1; i < case_names.size(); i++)
+      case_list = {case_list, " and ", case_names[i]};
     $display("bench: test %s on case %s, core period %0.3f ns, interface period %0.3f ns, seed %0d",
-             test_name, case_name, core_cycle_ns, ifc_cycle_ns, seed);
+             test_name, case_list, core_cycle_ns, ifc_cycle_ns, seed);
   endtask
 
-  // Load the case files
-  task automatic load_case();
-    string base;
-    base = {"tests/cases/", case_name};
-    for (int i = 0; i < 4; i++)
-      counts[i] = '1;
+  // Clear the case arrays
+  task automatic clear_case_data();
     for (int i = 0; i < MAX_PACKETS; i++)
       packets[i] = '1;
     for (int i = 0; i < MAX_RECORDS; i++) begin
       records[i] = '1;
       ref_words[i] = '1;
     end
+    word_count = 0;
+    packet_count = 0;
+    record_count = 0;
+  endtask
+
+  // Append one case to the stream
+  task automatic load_case(string case_name);
+    string base;
+    int first_word;
+    int first_packet;
+    int first_record;
+    int case_words;
+    int case_packets;
+    int case_records;
+    base = {"tests/cases/", case_name};
+    for (int i = 0; i < 4; i++)
+      counts[i] = '1;
 
     $readmemh({base, ".cnt.hex"}, counts);
     if (counts[0] == '1 || counts[1] == '1 || counts[2] == '1 || counts[3] == '1)
       fail({base, ".cnt.hex is missing or short"});
-    word_count = int'(counts[0]);
-    packet_count = int'(counts[1]);
-    record_count = int'(counts[2]);
-    final_irq = counts[3][0];
-    if (word_count < 1 || word_count > MAX_WORDS || packet_count < 1 || packet_count > MAX_PACKETS ||
-        record_count < 1 || record_count > MAX_RECORDS)
+    case_words = int'(counts[0]);
+    case_packets = int'(counts[1]);
+    case_records = int'(counts[2]);
+    first_word = word_count;
+    first_packet = packet_count;
+    first_record = record_count;
+    if (case_words < 1 || first_word + case_words > MAX_WORDS || case_packets < 1 ||
+        first_packet + case_packets > MAX_PACKETS || case_records < 1 ||
+        first_record + case_records > MAX_RECORDS)
       fail($sformatf("%s counts out of range: %0d words, %0d packets, %0d records",
-                     base, word_count, packet_count, record_count));
+                     base, case_words, case_packets, case_records));
 
-    $readmemh({base, ".words.hex"}, words);
-    $readmemh({base, ".pkts.hex"}, packets);
-    $readmemh({base, ".recs.hex"}, records);
-    $readmemh({base, ".refw.hex"}, ref_words);
-    if (packets[packet_count - 1] == '1 || packet_end(packet_count - 1) != word_count - 1)
+    $readmemh({base, ".words.hex"}, words, first_word);
+    $readmemh({base, ".pkts.hex"}, packets, first_packet);
+    $readmemh({base, ".recs.hex"}, records, first_record);
+    $readmemh({base, ".refw.hex"}, ref_words, first_record);
+    word_count = first_word + case_words;
+    packet_count = first_packet + case_packets;
+    record_count = first_record + case_records;
+    if (packets[packet_count - 1] == '1 || packet_end(packet_count - 1) != case_words - 1)
       fail({base, ".pkts.hex does not end at the last word"});
     if (records[record_count - 1] == '1 || ref_words[record_count - 1] == '1)
       fail({base, ".recs.hex or .refw.hex is short"});
-    for (int r = 0; r < record_count; r++)
+
+    // Move word indices behind the cases before it
+    for (int p = first_packet; p < packet_count; p++)
+      packets[p][47:24] = packets[p][47:24] + 24'(first_word);
+    for (int r = first_record; r < record_count; r++) begin
+      ref_words[r] = ref_words[r] + 32'(first_word);
       if (int'(ref_words[r]) >= word_count)
         fail($sformatf("reference word %0d of record %0d lies past the stream", ref_words[r], r));
+    end
 
-    // Find where irq may first rise
+    // Take the final irq level from the last case. This holds only while no
+    // later configuration enables a cause that an earlier case has set, which
+    // is true of the edge cases.
+    final_irq = counts[3][0];
+    $display("bench: case %s, %0d words, %0d packets, %0d records", case_name, case_words,
+             case_packets, case_records);
+  endtask
+
+  // Find where irq may first rise
+  task automatic find_irq_start();
     irq_quiet_end = word_count;
     for (int p = 0; p < packet_count; p++) begin
       packet_start[p] = (p == 0) ? 0 : packet_end(p - 1) + 1;
@@ -701,7 +743,10 @@ module bushlark_tb;
   // Run the test
   initial begin
     read_settings();
-    load_case();
+    clear_case_data();
+    foreach (case_names[i])
+      load_case(case_names[i]);
+    find_irq_start();
     if (test_name == "pause")
       plan_pause();
     if (test_name == "backpressure")

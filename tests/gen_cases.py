@@ -19,6 +19,7 @@ sys.dont_write_bytecode = True
 import bushlark_model as model
 
 SEED = 263
+MACROBLOCK_LIMIT = 104
 MODE_NAMES = ("one vector", "four vectors", "intra")
 PRED_NAMES = ("DC", "vertical", "horizontal", "none")
 
@@ -96,6 +97,18 @@ class Canvas:
         shape = (16, 16)
         self.reference[rows, columns] = level + self.rng.integers(-amplitude, amplitude + 1, shape)
         self.current[rows, columns] = level + self.rng.integers(-amplitude, amplitude + 1, shape)
+
+    def noise(self, mx, my, amplitude):
+        rows, columns = self.area(mx, my)
+        noise = self.rng.integers(-amplitude, amplitude + 1, (16, 16))
+        self.current[rows, columns] = np.clip(self.current[rows, columns] + noise, 0, 255)
+
+    def soften(self):
+        # Cut the contrast to a quarter and add a little noise, so that many
+        # candidates and many decisions come close.
+        noise = self.rng.integers(-2, 3, self.reference.shape)
+        self.reference = np.clip(128 + (self.reference - 128) // 4 + noise, 0, 255)
+        self.current = self.reference.copy()
 
     def picture(self):
         return model.Picture(self.cfg, self.reference.copy(), self.current.copy())
@@ -362,6 +375,91 @@ def case_small(rng):
                                         "back-pressure and pause runs.")
 
 
+# Each picture of the margins case: macroblock content by row (m moved, s
+# split, q quiet, v and h stripes, f flat), zero_bias, then the intra and the
+# four-vector target as (mx, my, gap).
+MARGIN_PICTURES = [
+    ("hqs/mfm", 10, (1, 1, 4), (2, 0, 2)),
+    ("sss/vmv", 1, (0, 0, -3), (2, 0, 3)),
+    ("fqf/msm", 14, (1, 1, 4), (1, 1, -1)),
+    ("qqv/mvv", 36, (2, 1, 4), (2, 1, 4)),
+]
+
+
+def fill_macroblocks(canvas, layout):
+    rng = canvas.rng
+
+    def vector():
+        return int(rng.integers(-12, 13)), int(rng.integers(-10, 11))
+
+    for my, row in enumerate(layout.split("/")):
+        for mx, kind in enumerate(row):
+            if kind == "m":
+                canvas.move(mx, my, *vector())
+                canvas.noise(mx, my, 3)
+            elif kind == "s":
+                canvas.split(mx, my, [vector() for block in range(4)])
+                canvas.noise(mx, my, 2)
+            elif kind == "q":
+                canvas.quiet(mx, my, int(rng.integers(80, 170)), 3)
+            elif kind == "v":
+                canvas.vertical_stripes(mx, my, 100, 140)
+                canvas.noise(mx, my, 6)
+            elif kind == "h":
+                canvas.horizontal_stripes(mx, my, 100, 140)
+                canvas.noise(mx, my, 6)
+            elif kind == "f":
+                canvas.flat(mx, my, int(rng.integers(90, 160)))
+                canvas.noise(mx, my, 8)
+            else:
+                raise SystemExit(f"margins: unknown content {kind}")
+
+
+def margin_gaps(records, cfg, intra_target, four_target):
+    intra = records[intra_target[1] * cfg.width + intra_target[0]]
+    four = records[four_target[1] * cfg.width + four_target[0]]
+    intra_gap = intra.inter_error - intra.activity - cfg.intra_bias
+    four_gap = four.e1 - four.e4 - cfg.four_bias
+    return intra_gap, four_gap
+
+
+def set_margins(canvas, intra_target, four_target):
+    # A gap is Ei - (A + intra_bias) or E1 - (E4 + four_bias), so a positive gap
+    # takes intra or four vectors by that many. The biases move the
+    # neighbours' modes and with them the errors, so repeat until both settle.
+    cfg = canvas.cfg
+    for attempt in range(10):
+        records = canvas.picture().records()
+        intra_gap, four_gap = margin_gaps(records, cfg, intra_target, four_target)
+        if intra_gap == intra_target[2] and four_gap == four_target[2]:
+            return
+        cfg.intra_bias = max(0, cfg.intra_bias + intra_gap - intra_target[2])
+        cfg.four_bias = max(0, cfg.four_bias + four_gap - four_target[2])
+    raise SystemExit(f"margins: gaps {intra_gap} and {four_gap} do not settle at "
+                     f"{intra_target[2]} and {four_target[2]}")
+
+
+def case_margins(rng):
+    stream = Stream(rng)
+    pictures = []
+    for kinds, zero_bias, intra_target, four_target in MARGIN_PICTURES:
+        rows = kinds.split("/")
+        cfg = model.Config(width=len(rows[0]), height=len(rows), annex_d=1, annex_f=1,
+                           annex_i=1, zero_bias=zero_bias)
+        canvas = Canvas(rng, cfg)
+        canvas.soften()
+        fill_macroblocks(canvas, kinds)
+        set_margins(canvas, intra_target, four_target)
+        stream.config(cfg)
+        stream.picture(canvas.picture())
+        pictures.append(canvas.picture())
+    return stream, pictures, (
+        "Low-contrast pictures with annex D, F and I on, one after another, so that each "
+        "row 0 follows the last row of a picture with annex F. In each picture intra_bias "
+        "and four_bias hold one intra and one four-vector decision within a few units of "
+        "its threshold.")
+
+
 CASES = [
     ("workload", case_workload),
     ("edges_d0", lambda rng: case_edges(rng, 0)),
@@ -372,6 +470,7 @@ CASES = [
     ("cfg_change", case_cfg_change),
     ("bad_header", case_bad_header),
     ("small", case_small),
+    ("margins", case_margins),
 ]
 
 
@@ -439,8 +538,8 @@ def main():
         total += len(result.records)
         print(f"{name:12s} {len(result.records):3d} records  {summary(result.records)}  "
               f"irq {result.irq}  {time.time() - case_start:.1f} s")
-    if total >= 80:
-        raise SystemExit(f"{total} macroblocks in all cases, the limit is 79")
+    if total > MACROBLOCK_LIMIT:
+        raise SystemExit(f"{total} macroblocks in all cases, the limit is {MACROBLOCK_LIMIT}")
     print(f"{len(CASES)} cases, {total} macroblocks, {time.time() - start:.1f} s")
 
 
