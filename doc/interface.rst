@@ -482,7 +482,9 @@ Record
 ------
 
 Each record is ten bytes, byte 0 first. A record is built when its
-macroblock is decided and then waits in a four-record buffer for the port.
+macroblock is decided and then waits in a four-record buffer. The result port
+takes the oldest record out of the buffer when it starts to send it, so up to
+five built records can wait for the host.
 
 .. list-table::
    :header-rows: 1
