@@ -66,7 +66,7 @@ Units
      - pad-side registers, pixel FIFO write side, ``pix_ready``
    * - ``packet_parser``
      - core
-     - header decode, pending and active registers, interrupt causes, routes words to the loaders, enforces flow-control rules
+     - header decode, pending and active registers, interrupt causes, routes words to the loaders, enforces flow-control rules from registered state (the first word of each macroblock and strip waits one cycle for its slot lookup)
    * - ``window_loader``
      - core
      - packs strip words into window SRAM words, clamps columns, ring of ten strips
@@ -126,7 +126,7 @@ Units
      - two flops with asynchronous clear, bypassed in test mode
    * - ``async_fifo``
      - both
-     - Gray-pointer FIFO, flop storage, read under the synchronized write pointer
+     - Gray-pointer FIFO, flop storage, read under the synchronized write pointer; the pixel FIFO's read word is registered in the core domain straight from the storage multiplexer
 
 Instance names used by the floorplan and the constraints: ``u_core``, and in
 it ``u_cur0``, ``u_cur1``, ``u_win0`` to ``u_win3``, ``u_vec``, ``u_coef``
@@ -439,6 +439,19 @@ its right neighbour's (its own at a row end). The last word of packet ``n`` is
 taken only once record ``n - 3`` is built, so at most one macroblock waits
 ahead of the one being searched, and the bound is about three periods, 8,100
 cycles, against the limit of 10,800.
+
+Size
+----
+
+The first synthesis of the full design, at ``ROWS = 8``, gave 58,800 logic
+cells without buffers and ties, 9,153 flops and about 0.97 mm2 of standard
+cells once the synthesis buffers are removed. That is about 1.8 times the
+estimate of 33,000 cells. The search path takes about half of it, mostly in
+the eight candidate rows and the half-pixel interpolator. Eight rows is the
+smallest legal size and the nearest to the estimate, and it gives 1,984
+cycles for the integer search and 2,562 cycles a macroblock at full port rate
+in the testbench's workload. The size sets the die through the 52% starting
+utilization, so the die is 2,481 um rather than the 2.25 mm first estimated.
 
 Timing budget
 -------------

@@ -2,7 +2,8 @@
 
 module async_fifo #(
   parameter int WIDTH = 16,
-  parameter int ADDR_WIDTH = 4
+  parameter int ADDR_WIDTH = 4,
+  parameter bit READ_REGISTER = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
@@ -32,6 +33,7 @@ module async_fifo #(
   logic [ADDR_WIDTH:0] rd_bin_sync;
   logic                wr_take;
   logic                rd_take;
+  logic                stored;
 
   // Cross each pointer bit through its own synchronizer
   for (genvar i = 0; i <= ADDR_WIDTH; i++) begin : g_sync
@@ -82,10 +84,40 @@ module async_fifo #(
   assign wr_level = wr_bin - rd_bin_sync;
 
   // Read side, data taken under the synchronized write pointer
-  assign rd_valid = rd_gray != wr_gray_sync;
-  assign rd_take = rd_pop & rd_valid;
+  assign stored = rd_gray != wr_gray_sync;
   assign rd_bin_next = rd_bin + {{ADDR_WIDTH{1'b0}}, rd_take};
-  assign rd_data = storage[rd_bin[ADDR_WIDTH-1:0]];
+
+  // A read register ends the crossing at a flop behind the storage
+  // multiplexer, so that no reader logic lies on the max-delay path.
+  if (READ_REGISTER) begin : g_read_register
+    logic             head_valid;
+    logic [WIDTH-1:0] head_data;
+
+    assign rd_take = stored & (~head_valid | rd_pop);
+
+    always_ff @(posedge rd_clk or negedge rd_rst_n) begin
+      if (!rd_rst_n) begin
+        head_valid <= 1'b0;
+      end else if (rd_take) begin
+        head_valid <= 1'b1;
+      end else if (rd_pop) begin
+        head_valid <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge rd_clk) begin
+      if (rd_take) begin
+        head_data <= storage[rd_bin[ADDR_WIDTH-1:0]];
+      end
+    end
+
+    assign rd_valid = head_valid;
+    assign rd_data = head_data;
+  end else begin : g_read_direct
+    assign rd_take = rd_pop & stored;
+    assign rd_valid = stored;
+    assign rd_data = storage[rd_bin[ADDR_WIDTH-1:0]];
+  end
 
   always_ff @(posedge rd_clk or negedge rd_rst_n) begin
     if (!rd_rst_n) begin

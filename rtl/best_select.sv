@@ -157,12 +157,17 @@ module best_select #(
     end
   end
 
+  // Load the row sums every cycle, so that the array-wide multiplexer does not
+  // also wait for the enable. They are used only behind first_valid.
+  always_ff @(posedge clk) begin
+    first_sums <= entry_sums;
+  end
+
   always_ff @(posedge clk) begin
     if (reading) begin
       first_half <= half_phase;
       first_block <= half_block;
       first_final <= entry_final & phase_final;
-      first_sums <= entry_sums;
       if (half_phase) begin
         first_hx <= 8'(2 * base_dx) + 8'(offset_x);
         first_hy <= 8'(2 * base_dy) + 8'(offset_y);

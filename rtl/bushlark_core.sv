@@ -197,7 +197,8 @@ module bushlark_core #(
 
   async_fifo #(
     .WIDTH(16),
-    .ADDR_WIDTH(4)
+    .ADDR_WIDTH(4),
+    .READ_REGISTER(1'b1)
   ) u_pix_fifo (
     .wr_clk(ifc_clk),
     .wr_rst_n(ifc_rst_sync_n),

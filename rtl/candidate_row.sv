@@ -26,6 +26,7 @@ module candidate_row (
   logic         quad_valid;
   logic [3:0]   quad_row;
   logic         quad_last;
+  logic         quad_first;
 
   logic [10:0]  left_sum;
   logic [10:0]  right_sum;
@@ -83,16 +84,18 @@ module candidate_row (
     end
   end
 
+  // Decode a block's first row a stage early because its select fans out over both accumulators
   always_ff @(posedge clk) begin
     quad_row <= diff_row;
     quad_last <= diff_last;
+    quad_first <= diff_row[2:0] == 3'd0;
   end
 
   // Accumulate the left and right halves over eight rows
   assign left_sum = 11'(quad[9:0]) + 11'(quad[19:10]);
   assign right_sum = 11'(quad[29:20]) + 11'(quad[39:30]);
-  assign left_next = (quad_row[2:0] == 3'd0) ? 14'(left_sum) : left_acc + 14'(left_sum);
-  assign right_next = (quad_row[2:0] == 3'd0) ? 14'(right_sum) : right_acc + 14'(right_sum);
+  assign left_next = quad_first ? 14'(left_sum) : left_acc + 14'(left_sum);
+  assign right_next = quad_first ? 14'(right_sum) : right_acc + 14'(right_sum);
 
   always_ff @(posedge clk) begin
     if (quad_valid) begin

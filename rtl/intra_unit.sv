@@ -54,30 +54,63 @@ module intra_unit (
   logic [10:0] column_sum [0:3][0:7];
   logic [10:0] row_sum [0:3][0:7];
   logic [3:0]  fresh;
+  logic        write_valid;
+  logic        write_sram;
+  logic [5:0]  write_addr;
+  logic [63:0] write_data;
   logic [1:0]  write_block;
   logic [8:0]  half_sum [0:3];
   logic [1:0]  half_block;
   logic [2:0]  half_row;
   logic        half_valid;
+  logic [10:0] row_total;
+  logic [1:0]  total_block;
+  logic [2:0]  total_row;
+  logic        total_valid;
   logic [5:0]  write_count;
-  logic [1:0]  sums_ready;
+  logic [2:0]  sums_ready;
 
-  assign write_block = {cur_wr_addr[3], cur_wr_sram};
+  // Register the current writes at the unit's edge, because the current
+  // loader sits at the far side of the die
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else begin
+      write_valid <= cur_wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_sram <= cur_wr_sram;
+    write_addr <= cur_wr_addr;
+    write_data <= cur_wr_data;
+  end
+
+  assign write_block = {write_addr[3], write_sram};
 
   // Add each written row into its block's column sums
   always_ff @(posedge clk) begin
-    if (cur_wr_valid) begin
+    if (write_valid) begin
       for (int j = 0; j < 8; j++) begin
-        column_sum[write_block][j] <= (fresh[write_block] ? 11'd0 : column_sum[write_block][j]) + {3'b000, cur_wr_data[8*j +: 8]};
+        column_sum[write_block][j] <= (fresh[write_block] ? 11'd0 : column_sum[write_block][j]) + {3'b000, write_data[8*j +: 8]};
       end
       for (int m = 0; m < 4; m++) begin
-        half_sum[m] <= {1'b0, cur_wr_data[16*m +: 8]} + {1'b0, cur_wr_data[16*m + 8 +: 8]};
+        half_sum[m] <= {1'b0, write_data[16*m +: 8]} + {1'b0, write_data[16*m + 8 +: 8]};
       end
       half_block <= write_block;
-      half_row <= cur_wr_addr[2:0];
+      half_row <= write_addr[2:0];
     end
+  end
+
+  // Finish each row sum before it fans out to the 32 row registers
+  always_ff @(posedge clk) begin
     if (half_valid) begin
-      row_sum[half_block][half_row] <= ({2'b00, half_sum[0]} + {2'b00, half_sum[1]}) + ({2'b00, half_sum[2]} + {2'b00, half_sum[3]});
+      row_total <= ({2'b00, half_sum[0]} + {2'b00, half_sum[1]}) + ({2'b00, half_sum[2]} + {2'b00, half_sum[3]});
+      total_block <= half_block;
+      total_row <= half_row;
+    end
+    if (total_valid) begin
+      row_sum[total_block][total_row] <= row_total;
     end
   end
 
@@ -88,31 +121,33 @@ module intra_unit (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       half_valid <= 1'b0;
+      total_valid <= 1'b0;
       write_count <= 6'd0;
-      sums_ready <= 2'b00;
+      sums_ready <= 3'b000;
       fresh <= 4'b1111;
       load_slot <= 2'd0;
     end else begin
-      half_valid <= cur_wr_valid;
-      if (cur_wr_valid) begin
-        load_slot <= cur_wr_addr[5:4];
+      half_valid <= write_valid;
+      total_valid <= half_valid;
+      if (write_valid) begin
+        load_slot <= write_addr[5:4];
       end
       if (mb_loaded) begin
         write_count <= 6'd0;
-      end else if (cur_wr_valid) begin
+      end else if (write_valid) begin
         write_count <= write_count + 6'd1;
       end
-      sums_ready <= {sums_ready[0], cur_wr_valid && (write_count == 6'd31)};
+      sums_ready <= {sums_ready[1:0], write_valid && (write_count == 6'd31)};
       if (walsh_done) begin
         fresh <= 4'b1111;
-      end else if (cur_wr_valid) begin
+      end else if (write_valid) begin
         fresh[write_block] <= 1'b0;
       end
     end
   end
 
   // The transforms must end before the next macroblock's first write
-  assert property (@(posedge clk) !(walsh_busy && cur_wr_valid));
+  assert property (@(posedge clk) !(walsh_busy && write_valid));
 
   // Transform one coefficient a cycle, four to a word
 
@@ -149,7 +184,7 @@ module intra_unit (
       walsh_done <= 1'b0;
       walsh_valid <= {walsh_valid[1:0], issue_count != 3'd0};
 
-      if (sums_ready[1]) begin
+      if (sums_ready[2]) begin
         walsh_busy <= 1'b1;
         walsh_index <= 6'd0;
         issue_count <= 3'd4;

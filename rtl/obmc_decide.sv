@@ -224,12 +224,40 @@ module obmc_decide (
   logic        back_short;
   logic        back_pass_end;
   logic        back_last;
+  logic        back_config_next;
+  logic [1:0]  back_block_next;
+  logic [2:0]  back_kind_next;
+  logic [3:0]  back_next_x;
+  logic        back_next_odd_y;
   logic [3:0]  back_step_x;
   logic        back_odd_y;
   logic [2:0]  back_first_row;
 
-  assign back_step_x = pass_vector[back_config][back_block][back_kind][3:0];
-  assign back_odd_y = pass_vector[back_config][back_block][back_kind][7];
+  // Step to the pass that follows the one being returned
+  always_comb begin
+    back_config_next = back_config;
+    back_block_next = back_block;
+    back_kind_next = back_kind + 3'd1;
+    if (back_kind == KIND_RIGHT) begin
+      back_kind_next = KIND_OWN;
+      back_block_next = back_block + 2'd1;
+      back_config_next = back_config ^ (back_block == 2'd3);
+    end
+  end
+
+  // Register the returned pass's vector so that the pixel select does not wait
+  // for the neighbour vector multiplexers. Every vector holds from start to the
+  // last read.
+  assign back_next_x = start ? pass_vector[1'b0][2'd0][KIND_OWN][3:0] : pass_vector[back_config_next][back_block_next][back_kind_next][3:0];
+  assign back_next_odd_y = start ? pass_vector[1'b0][2'd0][KIND_OWN][7] : pass_vector[back_config_next][back_block_next][back_kind_next][7];
+
+  always_ff @(posedge clk) begin
+    if (start || (rd_valid && back_pass_end)) begin
+      back_step_x <= back_next_x;
+      back_odd_y <= back_next_odd_y;
+    end
+  end
+
   assign back_short = (back_kind == KIND_ABOVE) || (back_kind == KIND_BELOW);
   assign back_pass_end = back_index == (back_short ? 4'd4 : 4'd8);
   assign back_last = back_pass_end && back_config && (back_block == 2'd3) && (back_kind == KIND_RIGHT);
@@ -258,13 +286,9 @@ module obmc_decide (
           back_index <= back_index + 4'd1;
         end else begin
           back_index <= 4'd0;
-          if (back_kind != KIND_RIGHT) begin
-            back_kind <= back_kind + 3'd1;
-          end else begin
-            back_kind <= KIND_OWN;
-            back_block <= back_block + 2'd1;
-            back_config <= back_config ^ (back_block == 2'd3);
-          end
+          back_kind <= back_kind_next;
+          back_block <= back_block_next;
+          back_config <= back_config_next;
         end
       end
     end

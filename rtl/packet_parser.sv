@@ -60,12 +60,12 @@ module packet_parser (
 
   // Position and sequence
   logic [5:0]  pos_x;
+  logic        pos_first;
   logic [5:0]  pos_y;
   logic        picture_start;
   logic [1:0]  next_slot;
   logic [3:0]  ring_slot;
-  logic [3:0]  accepted;
-  logic [3:0]  built;
+  logic [3:0]  in_flight;
 
   // Packet being loaded
   logic [5:0]  packet_x;
@@ -122,18 +122,22 @@ module packet_parser (
   logic        position_match;
   logic        apply_config;
   logic        apply_wait;
-  logic [5:0]  next_width;
-  logic [5:0]  next_height;
   logic        at_last_in_row;
   logic        at_last_in_pic;
   logic        accept_data;
   logic        reject_data;
-  logic [3:0]  in_flight;
+  logic        last_in_row_active;
+  logic        last_in_row_pending;
+  logic        last_in_pic_active;
+  logic        last_in_pic_pending;
   logic [3:0]  slot_before;
   logic        row_end;
   logic        strip_end;
   logic        packet_end;
   logic        blocked;
+  logic        at_head;
+  logic        head_held;
+  logic        slot_busy;
   logic        size_valid;
   logic        config_commit;
   logic        config_reject;
@@ -148,21 +152,24 @@ module packet_parser (
   assign type_data = header_type == 4'd2;
   assign type_start = header_type == 4'd3;
   assign type_clear = header_type == 4'd4;
-  assign position_match = (type_start & (pos_x == 6'd0)) | (type_data & (pos_x != 6'd0));
-  assign in_flight = accepted - built;
+  assign position_match = (type_start & pos_first) | (type_data & ~pos_first);
 
   // Hold a picture's first packet until every earlier record is built
-  assign apply_config = picture_start & pending_dirty & type_start & (pos_x == 6'd0);
+  assign apply_config = picture_start & pending_dirty & type_start & pos_first;
   assign apply_wait = apply_config & (in_flight != 4'd0);
   assign head_take = (state == HEADER) & fifo_valid & ifc_alive & ~apply_wait;
   assign accept_data = head_take & position_match;
   assign reject_data = head_take & (type_data | type_start) & ~position_match;
 
   // Find the position's place in the picture that it starts or continues
-  assign next_width = apply_config ? pending_width : cfg_width;
-  assign next_height = apply_config ? pending_height : cfg_height;
-  assign at_last_in_row = pos_x == next_width - 6'd1;
-  assign at_last_in_pic = at_last_in_row & (pos_y == next_height - 6'd1);
+  // Compare against both sets at once so that only the final choice waits for
+  // the header decode.
+  assign last_in_row_active = pos_x == cfg_width - 6'd1;
+  assign last_in_row_pending = pos_x == pending_width - 6'd1;
+  assign last_in_pic_active = last_in_row_active & (pos_y == cfg_height - 6'd1);
+  assign last_in_pic_pending = last_in_row_pending & (pos_y == pending_height - 6'd1);
+  assign at_last_in_row = apply_config ? last_in_row_pending : last_in_row_active;
+  assign at_last_in_pic = apply_config ? last_in_pic_pending : last_in_pic_active;
 
   // Locate the data packet's word
   assign row_end = word == 3'd7;
@@ -170,19 +177,28 @@ module packet_parser (
   assign packet_end = in_strip & strip_end & (strips_left == 2'd0);
   assign slot_before = (ring_slot == 4'd0) ? 4'd9 : ring_slot - 4'd1;
 
-  // Stall a word whose slot is still read or whose packet runs too far ahead
-  always_comb begin
-    blocked = 1'b0;
-    if (!in_strip && row == 6'd0 && word == 3'd0) begin
-      blocked = cur_live[packet_slot];
-    end
-    if (in_strip && row == 6'd0 && word == 3'd0) begin
-      blocked = win_live[ring_slot] | ((strip_index == 6'd1) & win_live[slot_before]);
-    end
-    if (packet_end && in_flight > 4'd3) begin
-      blocked = 1'b1;
+  // Look up the ownership of the slot or strip at hand
+  // The registered lookup keeps the live bits off the pop path, so a head word
+  // waits a cycle for its own lookup. A late live bit only delays a release,
+  // since no macroblock claims the slot or strip that is loaded next.
+  assign at_head = (state == DATA) & (row == 6'd0) & (word == 3'd0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_held <= 1'b0;
+      slot_busy <= 1'b0;
+    end else begin
+      head_held <= at_head;
+      if (in_strip) begin
+        slot_busy <= win_live[ring_slot] | ((strip_index == 6'd1) & win_live[slot_before]);
+      end else begin
+        slot_busy <= cur_live[packet_slot];
+      end
     end
   end
+
+  // Stall a word whose slot is still read or whose packet runs too far ahead
+  assign blocked = (at_head & (~head_held | slot_busy)) | (packet_end & (in_flight > 4'd3));
 
   always_comb begin
     fifo_pop = 1'b0;
@@ -283,11 +299,11 @@ module packet_parser (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pos_x <= 6'd0;
+      pos_first <= 1'b1;
       pos_y <= 6'd0;
       picture_start <= 1'b1;
       next_slot <= 2'd0;
       ring_slot <= 4'd0;
-      accepted <= 4'd0;
       packet_x <= 6'd0;
       packet_y <= 6'd0;
       packet_last_in_row <= 1'b0;
@@ -304,9 +320,9 @@ module packet_parser (
         packet_row_start <= type_start;
         packet_slot <= next_slot;
         next_slot <= next_slot + 2'd1;
-        accepted <= accepted + 4'd1;
         picture_start <= at_last_in_pic;
         pos_x <= at_last_in_row ? 6'd0 : pos_x + 6'd1;
+        pos_first <= at_last_in_row;
         if (at_last_in_row) begin
           pos_y <= at_last_in_pic ? 6'd0 : pos_y + 6'd1;
         end
@@ -325,12 +341,12 @@ module packet_parser (
     end
   end
 
-  // Count built records
+  // Count accepted packets whose record is not yet built
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      built <= 4'd0;
-    end else if (rec_built) begin
-      built <= built + 4'd1;
+      in_flight <= 4'd0;
+    end else begin
+      in_flight <= in_flight + {3'd0, accept_data} - {3'd0, rec_built};
     end
   end
 

@@ -57,9 +57,21 @@ module window_loader (
     end
   end
 
-  assign first_strip = strip_number == 6'd1;
-  assign edge_strip = strip_number == edge_number;
-  assign beyond_strip = strip_number > edge_number;
+  // Register the classes, because they enable the 384 edge flops. The one-cycle
+  // lag is safe since strip_number changes only at a strip's first word and the
+  // classes are first used at its fourth.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_strip <= 1'b0;
+      edge_strip <= 1'b0;
+      beyond_strip <= 1'b0;
+    end else begin
+      first_strip <= strip_number == 6'd1;
+      edge_strip <= strip_number == edge_number;
+      beyond_strip <= strip_number > edge_number;
+    end
+  end
+
   assign slot_before = (strip_slot == 4'd0) ? 4'd9 : strip_slot - 4'd1;
   assign edge_oldest = edge_column[383:376];
 
