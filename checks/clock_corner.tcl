@@ -1,0 +1,121 @@
+# Clock arrivals at one corner
+
+set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set corner $::env(CLOCK_CORNER)
+set srams {RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_1P_256x48_c2_bm_bist}
+
+# Pick the corner's Liberty
+switch $corner {
+    slow {
+        set cells sg13g2_stdcell_slow_1p08V_125C
+        set macros slow_1p08V_125C
+        set pads sg13g2_io_slow_1p08V_3p0V_125C
+    }
+    typical {
+        set cells sg13g2_stdcell_typ_1p20V_25C
+        set macros typ_1p20V_25C
+        set pads sg13g2_io_typ_1p2V_3p3V_25C
+    }
+    fast {
+        set cells sg13g2_stdcell_fast_1p32V_m40C
+        set macros fast_1p32V_m55C
+        set pads sg13g2_io_fast_1p32V_3p6V_m40C
+    }
+    default {
+        error "clock: unknown corner $corner"
+    }
+}
+
+# Read the views and the database
+read_liberty $kit/lib/$cells.lib
+foreach sram $srams {
+    read_liberty $kit/lib/${sram}_$macros.lib
+}
+read_liberty $kit/lib/$pads.lib
+read_db $::env(CLOCK_DB)
+puts "clock: read $::env(CLOCK_DB) at the $corner corner"
+
+# Read the functional constraints with propagated clocks
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_SDC)
+source $kit/setRC.tcl
+
+# Annotate the parasitics
+set parasitics $::env(CLOCK_PARASITICS)
+if {$parasitics == "extract"} {
+    # Time from the SPEF that extraction writes, as the final stage does
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
+    set spef $::env(CLOCK_WORK)/$corner.spef
+    write_spef $spef
+    read_spef $spef
+} elseif {$parasitics == "placement"} {
+    estimate_parasitics -placement
+} else {
+    read_spef $parasitics
+}
+puts "clock: parasitics from $parasitics"
+report_parasitic_annotation -report_unannotated
+
+# Count the loads of a net once
+proc net_loads {net} {
+    if {![info exists ::loads($net)]} {
+        set ::loads($net) [llength [get_pins -quiet -of_objects [get_nets $net] -filter "direction == input"]]
+    }
+    return $::loads($net)
+}
+
+# List the drivers of the clock network, through buffers, inverters and gates
+proc clock_drivers {pin} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net == ""} {
+        return {}
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {$loads == ""} {
+        return {}
+    }
+    set drivers [list [get_full_name $pin]]
+    foreach load $loads {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp)} [get_property $cell ref_name]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend drivers {*}[clock_drivers $output]
+            }
+        }
+    }
+    return $drivers
+}
+
+# Write each sink's late rising arrival
+set out [open $::env(CLOCK_OUT) w]
+foreach clock {core_clk ifc_clk} {
+    set pad [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
+    set pad_net [get_nets -of_objects [get_pins -of_objects [get_cells -of_objects $pad] -filter "direction == output"]]
+    puts $out "pad $clock [get_full_name $pad_net] [net_loads [get_full_name $pad_net]]"
+    set pad_output [get_pins -of_objects [get_cells -of_objects $pad] -filter "direction == output"]
+    foreach driver [clock_drivers $pad_output] {
+        puts $out "driver $clock $driver"
+    }
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        # Leave the SRAMs, which the register list holds too, to their own lines
+        if {[lsearch -exact $srams [get_property [get_cells -of_objects $pin] ref_name]] >= 0} {
+            continue
+        }
+        set net [get_full_name [get_nets -of_objects $pin]]
+        puts $out "flop $clock [get_full_name $pin] [get_property $pin arrival_max_rise] [net_loads $net]"
+    }
+}
+foreach sram $srams {
+    foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $sram"] {
+        set pin [get_pins [get_full_name $cell]/A_CLK]
+        set net [get_full_name [get_nets -of_objects $pin]]
+        set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
+        if {$clocks == ""} {
+            set clocks none
+        }
+        puts $out "sram $clocks [get_full_name $pin] [get_property $pin arrival_max_rise] [net_loads $net]"
+    }
+}
+close $out
+puts "clock: wrote $::env(CLOCK_OUT)"
