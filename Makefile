@@ -1,9 +1,11 @@
 # Bushlark-MVE build
 SHELL := /bin/bash
 export NUM_CORES ?= 8
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: all ci bench function-ci cases cases-check model-check signoff
+.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks
 
 all: ci
 
@@ -31,3 +33,24 @@ model-check:
 
 # Continuous integration
 ci: function-ci model-check cases-check flow-ci
+
+# Full sign-off from a clean checkout
+# The command runs first, then every own check, and the target fails if any
+# of them failed; signoff/pending lists the misses that are known.
+signoff: gds
+	$(MAKE) signoff-run
+
+signoff-run:
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+own-checks:
+	@status=0; \
+	python3 checks/scan_shift.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.txt || status=1; \
+	python3 checks/xprop_reset.py --netlist $(FLOW_DIR)/synth.v || status=1; \
+	python3 checks/clock_report.py --db $(FLOW_DIR)/14_final.odb || status=1; \
+	openroad -no_init -exit -python checks/hold_share.py $(FLOW_DIR)/14_final.odb || status=1; \
+	openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/9_dplace.odb || status=1; \
+	exit $$status
