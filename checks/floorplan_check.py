@@ -195,6 +195,20 @@ plain = [inst.getName() for inst in instances.values() if re.match(r"sg13g2_df",
 scan = [inst for inst in instances.values() if inst.getMaster().getName().startswith("sg13g2_sdf")]
 check("scan flops", not plain and bool(scan), "%d scan flops, %d plain flops left %s" % (len(scan), len(plain), " ".join(plain[:3])))
 
+# Scan chains stitched
+unstitched = [inst.getName() for inst in scan
+              if any(inst.findITerm(pin) is None or inst.findITerm(pin).getNet() is None for pin in ("SCD", "SCE"))]
+ends = []
+for index in range(8):
+    buffer = instances.get("u_scan_out_%d" % index)
+    net = buffer.findITerm("A").getNet() if buffer else None
+    drivers = [iterm.getInst().getMaster().getName() for iterm in net.getITerms() if iterm.isOutputSignal()] if net else []
+    if not drivers or drivers[0].startswith("sg13g2_tie"):
+        ends.append("u_scan_out_%d" % index)
+check("scan chains", not unstitched and not ends,
+      "%d scan flops without scan input or enable %s; chain ends not driven: %s"
+      % (len(unstitched), " ".join(unstitched[:3]), " ".join(ends) or "none"))
+
 # Signal routing layers
 low, high = settings["MIN_ROUTING_LAYER"], settings["MAX_ROUTING_LAYER"]
 check("routing layers", low in SIGNAL_LAYERS and high == "Metal5", "signals on %s to %s" % (low, high))

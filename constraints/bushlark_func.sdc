@@ -53,6 +53,18 @@ set_max_delay 7.407 -ignore_clock_latency -from [get_clocks ifc_clk] -to [get_cl
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ifc_clk]
 set_false_path -hold -from [get_clocks ifc_clk] -to [get_clocks core_clk]
 
+# Scan ports in the flow
+# With scan_en and test_mode free, the paths from the scan input pads to the
+# first flop of each core chain, and from the last flop to the scan output
+# pads, are timed as crossings of one core period. They only shift, and the
+# shift mode leaves 17.5 ns after the tester's 32.5 ns input delay and 30 ns
+# before its 20 ns output delay. Each bound adds the functional port delay,
+# which the path counts.
+if {[info exists ::env(BUSHLARK_FLOW_SDC)]} {
+    set_max_delay 41.6 -from [get_ports {pix_data[*]}] -to [get_pins */SCD]
+    set_max_delay 44.8 -through [get_pins {u_scan_out_*/X}] -to [get_ports {res_data[*]}]
+}
+
 # Asynchronous resets
 # Both reset pins assert asynchronously and reach a reset_sync in each domain.
 # Bound the path from the pad to one core period, like a crossing.

@@ -10,9 +10,11 @@ proc read_stage_input {} {
 }
 
 # Read the flow SDC and the kit's wire parasitics
+# Repair must not take pads, clock gates or the hold cell as buffers.
 proc read_stage_constraints {} {
     read_sdc constraints/bushlark_func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
+    set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 
 # Write the stage's database
@@ -34,3 +36,44 @@ proc report_stage_timing {name} {
 }
 
 set_thread_count $::env(NUM_CORES)
+
+# Report the stage's figures
+# Setup and hold slack at both corners, cell area without fill, and the hold
+# buffers that repair has added so far. Extra figures come as a dict.
+proc report_stage_figures {name {extra {}}} {
+    set figures [dict create]
+    foreach corner {slow fast} {
+        set scene [sta::find_scene $corner]
+        foreach {check min_max} {setup max hold min} {
+            dict set figures ${check}_wns_${corner}_ns [sta::format_time [sta::worst_slack_scene $scene $min_max] 3]
+            dict set figures ${check}_tns_${corner}_ns [sta::format_time [sta::total_negative_slack_scene_cmd $scene $min_max] 3]
+        }
+    }
+    set area 0.0
+    set count 0
+    set hold_area 0.0
+    set hold_count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isCore] || [string match sg13g2_fill* [$master getName]] || [string match sg13g2_decap* [$master getName]]} continue
+        set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+        set area [expr {$area + $cell_area}]
+        incr count
+        if {[string match hold* [$inst getName]]} {
+            set hold_area [expr {$hold_area + $cell_area}]
+            incr hold_count
+        }
+    }
+    dict set figures cells $count
+    dict set figures cell_area_um2 [format %.1f $area]
+    dict set figures hold_buffers $hold_count
+    dict set figures hold_buffer_area_um2 [format %.1f $hold_area]
+    dict set figures hold_buffer_area_pct [format %.2f [expr {$area > 0 ? 100.0 * $hold_area / $area : 0.0}]]
+    set figures [dict merge $figures $extra]
+    set report [open $::env(FLOW_DIR)/reports/$name.rpt w]
+    dict for {key value} $figures {
+        puts $report "$key $value"
+        puts "figures: $name $key $value"
+    }
+    close $report
+}

@@ -62,6 +62,30 @@ export PLACE_DENSITY = 0.65
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# Timing repair in placement
+export BUSHLARK_SETUP_MARGIN = 0.05
+export BUSHLARK_REPAIR_TNS = 20
+export BUSHLARK_REPAIR_PASSES = 100
+export BUSHLARK_REBUFFER_CHAIN = 6
+
+# Clock tree
+# Leaves of 8 sinks at most, for Liberty's fanout limit of 8.
+export CTS_CLUSTER_SIZE = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE = 100
+export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export CTS_ROOT_BUF = sg13g2_buf_16
+export CTS_SRAM_BUF = sg13g2_buf_8
+export CTS_SRAM_LEAD = 0.15
+export CTS_TAP_REACH = 900
+export BUSHLARK_HOLD_MARGIN = 0.05
+
 # Routing
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+export DETAILED_ROUTE_END_ITERATION = 30
+
+# Fill cells
+# Plain fill only: the decap cells break the Metal1 spacing rule. The wider
+# fill cells carry Activ and GatPoly, which the density rules need.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

@@ -16,6 +16,7 @@ check_placement -verbose
 
 # Report timing on placement parasitics
 estimate_parasitics -placement
-report_stage_timing 8_dplace
+report_stage_timing 9_dplace
+report_stage_figures 9_dplace
 
 write_stage_output

@@ -41,12 +41,20 @@ OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -
 SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/stamps/synth_settings.mk constraints/bushlark_func.sdc
 COMMON_INPUTS := flow/common.tcl flow/config.mk constraints/bushlark_func.sdc
 
-.PHONY: synth floorplan place groute flow-ci flow-checks FORCE
+.PHONY: synth floorplan place repair cts groute route final gds flow-ci flow-checks FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/6_pdn.odb
-place: $(FLOW_DIR)/8_dplace.odb
-groute: $(FLOW_DIR)/9_groute.odb
+place: $(FLOW_DIR)/9_dplace.odb
+repair: $(FLOW_DIR)/10_repair.odb
+cts: $(FLOW_DIR)/11_cts.odb
+groute: $(FLOW_DIR)/12_groute.odb
+route: $(FLOW_DIR)/13_droute.odb
+final: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/layout.png
+
+$(FLOW_DIR)/final.odb: $(FLOW_DIR)/14_final.odb
+	cp $< $@
 
 # Synthesis under ORFS
 # Only the settings ahead of the floorplan's count, so that a later stage's
@@ -88,21 +96,50 @@ $(eval $(call flow_stage,4_macros,macros,3_pads,))
 $(eval $(call flow_stage,5_scan,scan,4_macros,))
 $(eval $(call flow_stage,6_pdn,pdn,5_scan,))
 $(eval $(call flow_stage,7_gplace,global_place,6_pdn,))
-$(eval $(call flow_stage,8_dplace,detail_place,7_gplace,))
-$(eval $(call flow_stage,9_groute,global_route,8_dplace,,$(OPENROAD_GUI)))
+$(eval $(call flow_stage,8_chains,scan_chains,7_gplace,))
+$(eval $(call flow_stage,9_dplace,detail_place,8_chains,))
+$(eval $(call flow_stage,10_repair,repair_timing,9_dplace,))
+$(eval $(call flow_stage,11_cts,clock_tree,10_repair,))
+$(eval $(call flow_stage,12_groute,global_route,11_cts,,$(OPENROAD_GUI)))
+$(eval $(call flow_stage,13_droute,detail_route,12_groute,))
+$(eval $(call flow_stage,14_final,final,13_droute,))
+
+# Layout views of the final database
+# The GDS is streamed from the DEF in its own folder, since the layer map
+# finds its LEFs relative to the DEF; the seal ring and the metal fill are
+# added to the top cell afterwards.
+KLAYOUT_RUN := taskset -c $(FLOW_CPUS) env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) \
+	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+
+$(FLOW_DIR)/stamps/final_gds.sha: FORCE $(FLOW_DIR)/final.odb
+	@$(STAMP) $@ flow/stream.sh $(FLOW_DIR)/14_final.odb
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/final_gds.sha
+	@echo "flow: stage gds"
+	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
+	/usr/bin/time -f "flow: gds took %e s" \
+		env KLAYOUT_RUN="$(KLAYOUT_RUN)" FLOW_DIR=$(FLOW_DIR) KIT=$(KIT) \
+		sh flow/stream.sh > $(FLOW_DIR)/logs/gds.log 2>&1 \
+		|| { tail -n 30 $(FLOW_DIR)/logs/gds.log; exit 1; }
+	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/gds.log || true
+
+$(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
+	taskset -c $(FLOW_CPUS) klayout -zz -r flow/picture.py -rd gds=$(FLOW_DIR)/final.gds -rd png=$@ \
+		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
+	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/picture.log || true
 
 # CI checks on the placed database
 # Fail on an SDC name that matches nothing, which the timer only warns about.
-flow-checks: $(FLOW_DIR)/8_dplace.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
+flow-checks: $(FLOW_DIR)/9_dplace.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
 	@mkdir -p $(FLOW_DIR)/logs
-	env STAGE_INPUT=$(FLOW_DIR)/8_dplace.odb \
+	env STAGE_INPUT=$(FLOW_DIR)/9_dplace.odb \
 		$(OPENROAD_RUN) flow/check_placed.tcl > $(FLOW_DIR)/logs/check_placed.log 2>&1 \
 		|| { grep -h '^check: ' $(FLOW_DIR)/logs/check_placed.log; tail -n 5 $(FLOW_DIR)/logs/check_placed.log; exit 1; }
 	@grep -h '^check: ' $(FLOW_DIR)/logs/check_placed.log
 	@if grep -E 'WARNING STA-[0-9]+.*not found' $(FLOW_DIR)/logs/check_placed.log; then \
 		echo "check: FAIL sdc names that match nothing"; exit 1; fi
 	@echo "check: pass sdc every name matches"
-	taskset -c $(FLOW_CPUS) openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/8_dplace.odb
+	taskset -c $(FLOW_CPUS) openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/9_dplace.odb
 
 flow-ci: flow-checks
-	signoff run signoff/bushlark.toml --early $(FLOW_DIR)/8_dplace.odb
+	env -u BUSHLARK_FLOW_SDC signoff run signoff/bushlark.toml --early $(FLOW_DIR)/9_dplace.odb

@@ -90,5 +90,6 @@ global_placement {*}$options
 # Report timing on placement parasitics
 estimate_parasitics -placement
 report_stage_timing 7_gplace
+report_stage_figures 7_gplace
 
 write_stage_output

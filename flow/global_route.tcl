@@ -1,8 +1,10 @@
-# Global route for the congestion map
+# Global route and antenna repair
 
 source flow/common.tcl
 read_stage_input
+set ::clock_tree_built 1
 read_stage_constraints
+set block [ord::get_db_block]
 
 # Reserve track shares by layer
 # Crowding Metal2 slows detailed routing on IHP, so it keeps the largest share.
@@ -12,25 +14,64 @@ set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Route and keep going past overflow so the map shows it
+# Find the pins' access points before routing
+pin_access
+
+# Route, and keep going past overflow so that the map shows it
+set congestion $::env(FLOW_DIR)/reports/congestion.rpt
+file delete -force $congestion
 global_route -allow_congestion -congestion_iterations 20 -verbose \
-    -congestion_report_file $::env(FLOW_DIR)/reports/congestion.rpt
+    -congestion_report_file $congestion
+
+# Sum the overflow from the congestion report
+proc read_overflow {path} {
+    set overflow 0
+    if {[file exists $path]} {
+        set report [open $path]
+        foreach line [split [read $report] "\n"] {
+            if {[regexp {overflow:(\d+)} $line -> amount]} {
+                incr overflow $amount
+            }
+        }
+        close $report
+    }
+    return $overflow
+}
+set overflow [read_overflow $congestion]
+puts "groute: overflow $overflow"
+
+# Save the congestion map
+# The heat map is built from the router's grid only on request.
+set die [$block getDieArea]
+set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+if {![gui::enabled]} {
+    error "groute: the congestion map needs the GUI session"
+}
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Instances/*" visible true
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing rebuild
+save_image -area $area -width 1000 $::env(FLOW_DIR)/reports/congestion.png
+puts "groute: congestion map in $::env(FLOW_DIR)/reports/congestion.png"
+
+# Repair antennas with diodes
+# The repair reroutes the nets that it touches with the router's congestion
+# iterations, which cannot clear the overflow in blocked cells and took over
+# five minutes a round: two are enough to settle the new wires.
+grt::set_congestion_iterations 2
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+check_placement -verbose
+set antennas [check_antennas]
 
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
-report_stage_timing 9_groute
-
-# Save the congestion map
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
-if {[gui::enabled]} {
-    gui::set_display_controls "*" visible false
-    gui::set_display_controls "Instances/*" visible true
-    gui::set_display_controls "Heat Maps/Routing Congestion" visible true
-    save_image -area $area -width 1600 $::env(FLOW_DIR)/reports/congestion.png
-    puts "groute: congestion map in $::env(FLOW_DIR)/reports/congestion.png"
-} else {
-    error "groute: the congestion map needs the GUI session"
+report_stage_timing 12_groute
+set diodes 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+        incr diodes
+    }
 }
+report_stage_figures 12_groute [dict create overflow $overflow antenna_nets $antennas diodes $diodes]
 
 write_stage_output

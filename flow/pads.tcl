@@ -65,8 +65,10 @@ foreach row {IO_NORTH IO_EAST IO_SOUTH IO_WEST} {
 connect_by_abutment
 
 # Add the bond pads and the top-level pins on them
+# Each port gets one pin, on its bond pad: a second on the pad cell's edge
+# would stop the router (DRT-0302).
 place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-1.0 * $::env(BUSHLARK_BONDPAD)}]] u_pad_*
-place_io_terminals u_pad_*/pad
+place_io_terminals IO_BOND_*/pad
 remove_io_rows
 global_connect
 

@@ -42,6 +42,106 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 
 pdngen
 
+# Join the north and south supply pads to the ring
+# pdngen joins the ring to the pad rails on the west and east sides only. Here
+# VDD leaves the outer ring segment on TopMetal2 and ends on the pad's
+# TopMetal2 pin. VSS leaves the inner segment on TopMetal1, under the VDD
+# segment, through TopVia2 cuts, and ends on the pad's innermost TopMetal1
+# rail, which lies between the core and the VDD rail.
+set tech [ord::get_db_tech]
+set core_box [$block getCoreArea]
+set via [$tech findVia TopVia2EWNS]
+set strap_width [ord::microns_to_dbu 20.0]
+set clearance [ord::microns_to_dbu 3.0]
+set cut_pitch [ord::microns_to_dbu 1.96]
+set cut_inset [ord::microns_to_dbu 0.95]
+set strap_depth [dict create VDD [ord::microns_to_dbu 36.0] VSS [ord::microns_to_dbu 18.0]]
+set strap_layer [dict create VDD TopMetal2 VSS TopMetal1]
+foreach side {north south} {
+    foreach net_name {VDD VSS} {
+        set net [$block findNet $net_name]
+        set pad [[$block findInst u_pad_[string tolower $net_name]_$side] getBBox]
+
+        # Find the ring's segment on this side
+        set segment {}
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal2"} continue
+                if {[$wire xMin] > [$core_box xMin] || [$wire xMax] < [$core_box xMax]} continue
+                if {($side eq "north" && [$wire yMin] > [$core_box yMax]) || ($side eq "south" && [$wire yMax] < [$core_box yMin])} {
+                    set segment [list [$wire yMin] [$wire yMax]]
+                }
+            }
+        }
+        if {![llength $segment]} {
+            error "pdn: no $side ring segment of $net_name"
+        }
+        lassign $segment segment_low segment_high
+
+        # Span from the far edge of the segment into the pad
+        if {$side eq "north"} {
+            set y1 $segment_low
+            set y2 [expr {[$pad yMin] + [dict get $strap_depth $net_name]}]
+        } else {
+            set y1 [expr {[$pad yMax] - [dict get $strap_depth $net_name]}]
+            set y2 $segment_high
+        }
+
+        # Keep a TopMetal1 strap clear of the grid's TopMetal1 stripes
+        # Stripes of the other net would short, and those of its own carry
+        # cuts of their own that the new cuts must not crowd.
+        set x1 [expr {([$pad xMin] + [$pad xMax] - $strap_width) / 2}]
+        if {$net_name eq "VSS"} {
+            set blocked {}
+            foreach swire [concat [[$block findNet VDD] getSWires] [[$block findNet VSS] getSWires]] {
+                foreach wire [$swire getWires] {
+                    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "TopMetal1"} continue
+                    if {[$wire yMax] < $y1 || [$wire yMin] > $y2} continue
+                    lappend blocked [list [expr {[$wire xMin] - $clearance}] [expr {[$wire xMax] + $clearance}]]
+                }
+            }
+            set best {}
+            set start [expr {[$pad xMin] + $clearance}]
+            set end [expr {[$pad xMax] - $clearance}]
+            lappend blocked [list $end [$pad xMax]]
+            foreach span [lsort -integer -index 0 $blocked] {
+                lassign $span low high
+                if {$high < $start} continue
+                set gap [expr {min($low, $end) - $start}]
+                if {$best eq "" || $gap > [lindex $best 0]} {
+                    set best [list $gap $start]
+                }
+                set start [expr {max($start, $high)}]
+                if {$start >= $end} break
+            }
+            lassign $best gap start
+            if {$gap < $strap_width / 2} {
+                error "pdn: no room for a $net_name strap at u_pad_vss_$side"
+            }
+            set width [expr {min($strap_width, $gap)}]
+            set x1 [expr {$start + ($gap - $width) / 2}]
+        } else {
+            set width $strap_width
+        }
+        set x1 [expr {$x1 / 10 * 10}]
+        set x2 [expr {$x1 + $width}]
+
+        # Draw the strap and, for VSS, the cuts to its ring segment
+        set swire [odb::dbSWire_create $net ROUTED]
+        odb::dbSBox_create $swire [$tech findLayer [dict get $strap_layer $net_name]] $x1 $y1 $x2 $y2 STRIPE
+        set cuts 0
+        if {$net_name eq "VSS"} {
+            for {set x [expr {$x1 + $cut_inset}]} {$x <= $x2 - $cut_inset} {incr x $cut_pitch} {
+                for {set y [expr {$segment_low + $cut_inset}]} {$y <= $segment_high - $cut_inset} {incr y $cut_pitch} {
+                    odb::dbSBox_create $swire $via $x $y STRIPE
+                    incr cuts
+                }
+            }
+        }
+        puts "pdn: $net_name strap to u_pad_[string tolower $net_name]_$side on [dict get $strap_layer $net_name], [ord::dbu_to_microns $width] um wide, $cuts cuts"
+    }
+}
+
 # Record the feed point of each core supply pad
 # The ring reaches the pad ring's rails through straps on the top metals. The
 # strap nearest each supply pad, at its pad end, is where that pad's current

@@ -55,6 +55,20 @@ name = [
 ]
 reason = "The 10 pF board load lies above the pad's Liberty max_capacitance (2.1 pF at slow) and its 1.2 ns default max transition, but inside its delay tables, which reach 15 pF for sg13g2_IOPadOut16mA."
 
+# SRAM read data at the read registers
+[[timing.macro_pin]]
+name = [
+    "u_core.u_cur0.u_mem/A_DOUT",
+    "u_core.u_cur1.u_mem/A_DOUT",
+    "u_core.u_win0.u_mem/A_DOUT",
+    "u_core.u_win1.u_mem/A_DOUT",
+    "u_core.u_win2.u_mem/A_DOUT",
+    "u_core.u_win3.u_mem/A_DOUT",
+    "u_core.u_vec.u_mem/A_DOUT",
+    "u_core.u_coef.u_mem/A_DOUT",
+]
+reason = "The kit's SRAM Liberty gives A_DOUT a max_capacitance of 6.4e-14 in a library whose unit is the picofarad, 0.064 fF, below any cell's input; its delay tables reach 0.064 pF, which is the limit meant. Each pin drives one read register beside it, timed against those tables."
+
 # Reset pins, released by a reset_sync in each domain
 [[crossing]]
 scheme = "reset"
@@ -93,10 +107,11 @@ from = ["u_core.u_pix_fifo.storage*", "u_core.u_res_fifo.storage*"]
 reason = "each word is written before the Gray pointer that exposes it and is read only behind that pointer's synchronizer"
 
 # Feed points of the core supply
-# Each is the pad end of the ring's strap nearest a core supply pad, as the
-# power grid stage reports them for a 2481 um die. pdngen joins the ring to the
-# pad ring on the west and east sides only, so the north and south pairs have
-# no strap of their own yet.
+# Each is the pad end of the strap nearest a core supply pad, as the power grid
+# stage reports them for a 2487 um die: on the west and east sides the straps
+# that pdngen draws to the pad ring, on the north and south sides the flow's
+# own straps to the supply pads. They move with the die and are refreshed from
+# that report after each change of its size.
 [power]
-sources.VDD = [["TopMetal2", 281.0, 515.995], ["TopMetal2", 2200.0, 1539.995]]
-sources.VSS = [["TopMetal2", 301.0, 542.655], ["TopMetal2", 2180.0, 1566.655]]
+sources.VDD = [["TopMetal2", 281.0, 515.995], ["TopMetal2", 1944.0, 2202.0], ["TopMetal2", 2206.0, 1539.995], ["TopMetal2", 1000.0, 285.0]]
+sources.VSS = [["TopMetal2", 301.0, 542.655], ["TopMetal1", 2055.7, 2184.0], ["TopMetal2", 2186.0, 1566.655], ["TopMetal1", 1488.7, 303.0]]

@@ -1,0 +1,262 @@
+# Clock trees
+
+source flow/common.tcl
+read_stage_input
+read_stage_constraints
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Take the SRAM clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# apart from the flops. Each is hung on the register tree once it is built.
+set srams {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend srams $inst
+    [$inst findITerm A_CLK] disconnect
+}
+puts "cts: [llength $srams] SRAM clock pins set aside"
+
+# Build both trees
+# Liberty's fanout limit of 8 binds the tree, so leaf clusters hold at most
+# 8 sinks and the root is buffered at a fixed distance.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable \
+    -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+    -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+    -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+    -buf_list $::env(CTS_BUF_LIST) \
+    -root_buf $::env(CTS_ROOT_BUF) \
+    -apply_ndr none \
+    -repair_clock_nets
+
+# Give each SRAM its own clock buffer
+# The buffer stands in the channel next to the SRAM's clock pin and first
+# takes the net of the SRAM's read clock gate; the next step moves it.
+set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
+set halo [ord::microns_to_dbu $::env(BUSHLARK_MACRO_HALO)]
+foreach sram $srams {
+    set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
+    set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
+    if {$gate eq "NULL"} {
+        error "cts: no read clock gate in $wrapper"
+    }
+    set short [lindex [split $wrapper .] end]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_$short]
+    set net [odb::dbNet_create $block sram_clock_${short}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$gate findITerm CLK] getNet]
+    [$buffer findITerm X] connect $net
+    [$sram findITerm A_CLK] connect $net
+    lassign [[$sram findITerm A_CLK] getAvgXY] found pin_x pin_y
+    set box [$sram getBBox]
+    set y [expr {[$sram getOrient] eq "MX" ? [$box yMax] + $halo : [$box yMin] - $halo - [$buffer_master getHeight]}]
+    $buffer setLocation $pin_x $y
+    $buffer setPlacementStatus PLACED
+}
+
+# Move the read clock gates and the SRAMs onto the register tree
+# The tree builder gives the read clock gates a short tree of their own, which
+# puts the read registers and the SRAMs well ahead of the other flops.
+# Each gate and each SRAM buffer moves to the register-tree net, near it and
+# with a free load, whose arrival puts its sinks at the flops' mean arrival,
+# the SRAMs ahead by the set lead. The gates' own tree is then removed.
+proc pin_arrival {name} {
+    return [get_property [get_pins $name] arrival_max_rise]
+}
+
+proc register_taps {block} {
+    set taps {}
+    foreach net [$block getNets] {
+        if {![string match *core_clk_p2c_regs [$net getName]]} continue
+        set loads 0
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$driver eq "" || $loads >= 8} continue
+        lassign [$driver getLocation] x y
+        lappend taps [list $net $x $y [pin_arrival [$driver getName]/X]]
+    }
+    return $taps
+}
+
+proc best_tap {taps x y target reach} {
+    set best {}
+    foreach tap $taps {
+        lassign $tap net tap_x tap_y arrival
+        set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+        if {$distance > $reach} continue
+        set score [expr {abs($arrival - $target) + [ord::dbu_to_microns $distance] / 2000.0}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $net $arrival]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no register-tree net within reach of ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
+    }
+    return [lrange $best 1 2]
+}
+
+proc move_clock_pin {iterm net} {
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc rebalance_sram_clocks {block srams lead reach} {
+    set arrivals [dict create]
+    foreach cell [all_registers -clock core_clk -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $cell] {
+            if {[get_property $pin lib_pin_name] eq "CLK"} {
+                dict set arrivals [$inst getName] [get_property $pin arrival_max_rise]
+            }
+        }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    puts "cts: flops' mean arrival [format %.3f $mean] ns before the move"
+    set reach [ord::microns_to_dbu $reach]
+    foreach sram $srams {
+        set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
+        set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
+        set buffer [$block findInst sram_clock_[lindex [split $wrapper .] end]]
+
+        # Gate: its subtree's delay sets the arrival that its pin needs
+        set gate_arrival [pin_arrival [$gate getName]/CLK]
+        set sinks {}
+        set nets [list [[$gate findITerm GCLK] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} continue
+                set load [$iterm getInst]
+                if {[string match clkbuf* [$load getName]]} {
+                    lappend nets [[$load findITerm X] getNet]
+                } elseif {[dict exists $arrivals [$load getName]]} {
+                    lappend sinks [dict get $arrivals [$load getName]]
+                }
+            }
+        }
+        set subtree [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $gate_arrival}]
+        set target [expr {$mean - $subtree}]
+        lassign [$gate getLocation] x y
+        lassign [best_tap [register_taps $block] $x $y $target $reach] tap arrival
+        move_clock_pin [$gate findITerm CLK] $tap
+        puts "cts: [$gate getName] to [$tap getName], arrival [format %.3f $arrival] ns for [format %.3f $target]"
+
+        # SRAM buffer: the set lead ahead of the mean
+        set pin_arrival_now [pin_arrival [$sram getName]/A_CLK]
+        set own [expr {$pin_arrival_now - [pin_arrival [$buffer getName]/A]}]
+        set target [expr {$mean - $lead - $own}]
+        lassign [$buffer getLocation] x y
+        lassign [best_tap [register_taps $block] $x $y $target $reach] tap arrival
+        move_clock_pin [$buffer findITerm A] $tap
+        puts "cts: [$buffer getName] to [$tap getName], arrival [format %.3f $arrival] ns for [format %.3f $target]"
+    }
+
+    # Remove the buffers left without loads
+    set removed 0
+    set again 1
+    while {$again} {
+        set again 0
+        foreach inst [$block getInsts] {
+            if {![string match clkbuf* [$inst getName]]} continue
+            set output [[$inst findITerm X] getNet]
+            if {$output ne "NULL" && [llength [$output getITerms]] > 1} continue
+            odb::dbInst_destroy $inst
+            if {$output ne "NULL"} {
+                odb::dbNet_destroy $output
+            }
+            incr removed
+            set again 1
+        }
+    }
+    puts "cts: $removed buffers of the gates' tree removed"
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+rebalance_sram_clocks $block $srams $::env(CTS_SRAM_LEAD) $::env(CTS_TAP_REACH)
+
+# Legalize the tree
+detailed_placement
+check_placement -verbose
+
+# Time with the built tree
+set ::clock_tree_built 1
+read_stage_constraints
+estimate_parasitics -placement
+report_stage_timing 11_cts_tree
+
+# Report insertion and skew by domain
+# Arrivals are read at every clock pin of the domain's flops and SRAMs, from
+# the clock pad. The late arrival is the slow corner's, the early the fast's.
+proc report_clock_figures {block} {
+    set figures [dict create]
+    foreach clock {core_clk ifc_clk} {
+        set late {}
+        set early {}
+        set sram_late {}
+        foreach cell [all_registers -clock $clock -cells] {
+            set inst [sta::sta_to_db_inst $cell]
+            set pin_name [expr {[[$inst getMaster] isBlock] ? "A_CLK" : "CLK"}]
+            foreach candidate [get_pins -of_objects $cell] {
+                if {[get_property $candidate lib_pin_name] eq $pin_name} {
+                    set pin $candidate
+                }
+            }
+            set arrival [get_property $pin arrival_max_rise]
+            lappend late $arrival
+            lappend early [get_property $pin arrival_min_rise]
+            if {[[$inst getMaster] isBlock]} {
+                lappend sram_late $arrival
+            }
+        }
+        set max [tcl::mathfunc::max {*}$late]
+        set min [tcl::mathfunc::min {*}$late]
+        dict set figures ${clock}_sinks [llength $late]
+        dict set figures ${clock}_insertion_max_ns [format %.3f $max]
+        dict set figures ${clock}_insertion_min_ns [format %.3f $min]
+        dict set figures ${clock}_skew_slow_ns [format %.3f [expr {$max - $min}]]
+        dict set figures ${clock}_skew_fast_ns [format %.3f [expr {[tcl::mathfunc::max {*}$early] - [tcl::mathfunc::min {*}$early]}]]
+        if {[llength $sram_late]} {
+            dict set figures ${clock}_sram_insertion_min_ns [format %.3f [tcl::mathfunc::min {*}$sram_late]]
+            dict set figures ${clock}_sram_insertion_max_ns [format %.3f [tcl::mathfunc::max {*}$sram_late]]
+        }
+    }
+    set buffers 0
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]} {
+            incr buffers
+        }
+    }
+    dict set figures clock_buffers $buffers
+    return $figures
+}
+set clock_figures [report_clock_figures $block]
+dict for {key value} $clock_figures {
+    puts "cts: $key $value"
+}
+
+# Repair setup, then hold with a margin
+repair_timing -setup -setup_margin $::env(BUSHLARK_SETUP_MARGIN) \
+    -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES) -verbose
+repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN) -verbose
+
+# Legalize the repairs
+detailed_placement
+check_placement -verbose
+
+# Report timing with the tree
+estimate_parasitics -placement
+report_stage_timing 11_cts
+report_stage_figures 11_cts [report_clock_figures $block]
+
+write_stage_output
