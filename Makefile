@@ -13,10 +13,10 @@ include flow/flow.mk
 
 # Function checks
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
+	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(NUM_CORES)
 
 function-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/function -j $(NUM_CORES)
+	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
 
 # Reference model and cases
 cases:
@@ -42,7 +42,7 @@ signoff: gds
 
 signoff-run:
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

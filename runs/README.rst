@@ -39,3 +39,13 @@ is standard cells without SRAMs and pads.
      - not run
      - 1,157,781
      - :doc:`run02_rtl_timing`
+   * - 3
+     - flow of the commit that adds run 3
+     - clock tree, repair, global route
+     - -0.149
+     - -1.22
+     - +0.059 (fast +0.050)
+     - 16,229, then 3,780
+     - not run
+     - 1,284,352
+     - :doc:`run03_clock_tree`

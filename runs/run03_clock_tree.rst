@@ -1,0 +1,70 @@
+Run 3: clock tree and first global route
+========================================
+
+The flow was extended with timing repair after placement, scan stitching,
+the clock trees with post-tree repair, and global route. This record holds
+the figures of the post-tree database and of the first global route.
+
+Clock tree
+----------
+
+The core tree reaches 8,836 sinks, the flops and the eight SRAM clock pins,
+with the SRAM pins on the register tree. The project's clock report was run
+on the post-tree database with placement parasitics (late arrivals with the
+5% derate):
+
+.. code-block:: text
+
+   slow corner
+     domain      sinks    min ns    max ns   mean ns   skew ns
+     core_clk     8836     2.740     3.336     3.009     0.596
+     ifc_clk       325     2.039     2.983     2.338     0.945
+   FAIL slow ifc_clk skew: 0.945 ns over 325 flops and 0 SRAM pins, limit 0.6 ns
+   FAIL typical ifc_clk skew: 0.781 ns over 325 flops and 0 SRAM pins, limit 0.6 ns
+   FAIL fast ifc_clk skew: 0.674 ns over 325 flops and 0 SRAM pins, limit 0.6 ns
+
+The core tree meets its insertion (3.34 ns against 3.5) and skew (0.596 ns
+against 0.6) limits at the slow corner with almost no margin. An earlier tree
+of the same run missed both (3.57 ns and 0.67 ns). The interface tree misses
+its skew limit at every corner. Its 325 sinks are spread between the
+pad-side registers on three sides and the FIFO ends in the north-west
+corner, and the tree builder balanced them coarsely. The interface tree
+needs its own structure, with the pad-side registers on a short branch and
+the FIFO ends balanced to it.
+
+After the tree and repair, slow-corner setup is -0.149 ns (TNS -1.22 ns),
+within 5% of the period, and hold is met at the slow (+0.059 ns) and fast
+(+0.050 ns) corners with 212 hold buffers, 0.27% of the cell area.
+
+Global route
+------------
+
+.. code-block:: text
+
+   Metal2          342669        167322           48.83%             1 /  7 / 5222
+   Metal3          599716        301229           50.23%             4 /  1 / 5752
+   Metal4          848310        215508           25.40%             1 /  5 / 4344
+   Metal5         1022820        213665           20.89%             5 /  1 / 911
+   Total          2813515        897724           31.91%            11 / 14 / 16229
+
+The layer adjustments of 0.65 on Metal2 and 0.5 on Metal3, taken from
+experience on smaller IHP blocks, cut the derated Metal2 capacity by 67% and
+Metal3 by 52%, while the design's usage of the derated capacity is 32%.
+Where the overflow lies was not mapped in this run, so it is not yet known
+whether the channel mouths take part.
+
+A second global route, after changes to the earlier stages and with the same
+adjustments, cut the demand by a third and the overflow to 3,780 edges:
+
+.. code-block:: text
+
+   Metal2          342669        124349           36.29%             1 /  4 / 649
+   Metal3          599716        210953           35.18%            11 /  1 / 1087
+   Metal4          848310        142659           16.82%             1 /  6 / 1692
+   Metal5         1022820        145069           14.18%             5 /  0 / 352
+   Total          2813515        623030           22.14%            18 / 11 / 3780
+
+That is still not the clean global route that detailed routing needs, and
+detailed routing was not started.
+
+Not run: detailed route, DRC, LVS, IR drop.
