@@ -66,7 +66,9 @@ run that covers it. A row whose run has not been made yet says so.
        Metal1 to Metal4.
      - ``A_BM`` tied high. Window and current channels 120 um, the
        ``u_vec``/``u_coef`` channel 80 um.
-     - Global route of the placed floorplan, congestion map in runs/.
+     - Global route of the placed floorplan, congestion map in runs/. Run 3
+       left no overflow at three mouths and 15 zero-capacity gcells at the
+       ``u_win0``/``u_win1`` mouth, which stays open.
    * - R7
      - medium
      - The 10 pF board load exceeds every output pad's Liberty limits, so the

@@ -68,3 +68,36 @@ That is still not the clean global route that detailed routing needs, and
 detailed routing was not started.
 
 Not run: detailed route, DRC, LVS, IR drop.
+
+Congestion at the channels
+--------------------------
+
+The congestion report of the global route lists 3,032 overflowed gcells, and
+2,897 of them have zero capacity: 1,946 over the SRAMs and 1,010 in the pad
+ring, where pins sit inside blocked areas. Counted by region (each mouth
+taken 20 um wider on every side):
+
+.. list-table::
+   :header-rows: 1
+
+   * - channel
+     - overflowed gcells at the mouth
+     - overflowed gcells in the channel
+   * - ``u_win0``/``u_win1``
+     - 15
+     - 75
+   * - ``u_win2``/``u_win3``
+     - 0
+     - 1
+   * - ``u_cur0``/``u_cur1``
+     - 0
+     - 0
+   * - ``u_vec``/``u_coef``
+     - 0
+     - 0
+
+Of the 90 in the top channel and its mouth, 86 have zero capacity, on the
+gcells that the SRAM edges cut, where the read and write nets enter the
+pins. Demand in the channels is not the cause. Only 17 overflowed gcells lie
+in the open core. The congestion map is ``runs/congestion_groute.png``
+(drawn by the global route stage, reduced to 480 pixels).

@@ -32,7 +32,8 @@ known miss.
 | die | square, larger of core- and pad-limited | 2,481 um, core-limited | e6d451b, run 1 | met |
 | pads | 49: 35 signal, 14 supply, sides per plan | 49 | e6d451b, floorplan check | met |
 | SRAM area | at least 637,000 um2 | 637,731 um2 | e6d451b, run 1 | met |
-| global route overflow | none | 3,780 (16,229 with the first layer adjustments) | run 3, on c0bb128 with the flow of this commit | open |
+| global route overflow | none | 3,780 (16,229 with the first layer adjustments) | run 3, flow of bd0e19f | open |
+| global route overflow at the channel mouths | none | 0 at three mouths, 15 gcells at the u_win0/u_win1 mouth (zero-capacity cells at the SRAM edges) | run 3, `runs/congestion_groute.png` | open |
 | core clock setup after the tree, slow corner | WNS at least 0 | -0.149 ns, TNS -1.22 ns, placement parasitics | run 3 | open |
 | hold after the tree, slow and fast corners | WNS at least 0 | +0.059 ns and +0.050 ns | run 3 | met before routing |
 | clock insertion from each pad, slow corner | at most 3.5 ns | core 3.336 ns, interface 2.983 ns | run 3, `checks/clock_report.py` | met before routing |
