@@ -101,3 +101,28 @@ gcells that the SRAM edges cut, where the read and write nets enter the
 pins. Demand in the channels is not the cause. Only 17 overflowed gcells lie
 in the open core. The congestion map is ``runs/congestion_groute.png``
 (drawn by the global route stage, reduced to 480 pixels).
+
+Causes found and next steps
+---------------------------
+
+- The remaining overflow comes from nets that cross the SRAM column, which
+  blocks every vertical signal layer, and from nets in the pad ring. More
+  router iterations do not clear zero-capacity cells, so the fix is a
+  floorplan decision: a corridor through the column, or placement that keeps
+  crossing logic out of the column's shadow. Soft blockages across whole
+  channels with a fence for ``window_align`` made it worse (16,229 overflowed
+  edges, 8.4 m of wire) and were taken out.
+- The interface tree has 294 sinks at the pixel pads in the north-west and 31
+  result-port flops about 1.8 mm away to the south-east, which is why its
+  skew is 0.945 ns at the slow corner (0.610 ns fast). Balancing it with
+  delay cells diverged (2.6 ns) and was dropped. The result-port flops need
+  their own branch, or placement nearer the pixel side.
+- Antenna repair at global route rerouted its 633 nets through the
+  congestion iterations and had not ended after 20 minutes, so it moves to
+  after detailed route.
+- Density measured on a GDS streamed from the post-tree database, without row
+  fill: Activ 29.4% and GatPoly 5.7% against minimums of 35% and 15%, metals
+  39 to 50%. GatPoly needs the kit's Activ and GatPoly filler or a tiled fill.
+- The RTL changes of run 2 moved the derived die from 2,481 to 2,487 um, so
+  the ``[power]`` sources follow ``build/flow/reports/supply_sources.rpt``
+  whenever the die changes.
