@@ -141,8 +141,21 @@ wrong = ["%s %s" % (name, orientations[name]) for pair in PAIRS for name, wanted
          if name in orientations and orientations[name] != wanted]
 check("sram orientation", not wrong, "; ".join(wrong) or "upper R0, lower MX in every pair")
 west_edges = {name: microns(inst.getBBox().xMin()) for name, inst in srams.items()}
-check("sram west edge", all(abs(x - microns(core.xMin())) < 0.001 for x in west_edges.values()),
-      "column at x %s, core west edge %.3f um" % (" ".join(sorted({"%.3f" % x for x in west_edges.values()})), microns(core.xMin())))
+column_west = microns(core.xMin()) + float(settings["BUSHLARK_WEST_CORRIDOR"])
+check("sram west edge", all(abs(x - column_west) < 0.001 for x in west_edges.values()),
+      "column at x %s, core west edge %.3f um plus a corridor of %s um"
+      % (" ".join(sorted({"%.3f" % x for x in west_edges.values()})), microns(core.xMin()), settings["BUSHLARK_WEST_CORRIDOR"]))
+
+# Pin edges just past a global-route cell boundary
+gcell = float(settings["BUSHLARK_GCELL"])
+overlap = float(settings["BUSHLARK_PIN_OVERLAP"])
+wrong = []
+for name, inst in srams.items():
+    edge = microns(inst.getBBox().yMax()) if inst.getOrient() == "MX" else microns(inst.getBBox().yMin())
+    inside = (edge % gcell) if inst.getOrient() == "MX" else gcell - (edge % gcell)
+    if abs(inside - overlap) > 0.01:
+        wrong.append("%s %.3f" % (name, inside))
+check("sram pin edges", not wrong, "; ".join(wrong) or "every pin edge %.1f um into its %.1f um cell" % (overlap, gcell))
 
 # Channel widths
 for upper, lower in PAIRS:
@@ -150,19 +163,36 @@ for upper, lower in PAIRS:
         continue
     wanted = float(settings["BUSHLARK_NARROW_CHANNEL" if upper == "u_vec" else "BUSHLARK_WIDE_CHANNEL"])
     channel = microns(srams[upper].getBBox().yMin() - srams[lower].getBBox().yMax())
-    check("channel " + upper, abs(channel - wanted) <= CHANNEL_TOLERANCE, "%.3f um between %s and %s, wanted %.0f" % (channel, upper, lower, wanted))
+    check("channel " + upper, wanted - CHANNEL_TOLERANCE <= channel <= wanted + gcell + CHANNEL_TOLERANCE,
+          "%.3f um between %s and %s, wanted %.0f to %.1f" % (channel, upper, lower, wanted, wanted + gcell))
 
 # Keep-outs
 halos = [name for name, inst in srams.items() if inst.getHalo() is None]
 check("sram halos", not halos, "missing on %s" % " ".join(halos) if halos else "on all %d SRAMs" % len(srams))
 soft = [blockage.getBBox() for blockage in block.getBlockages() if blockage.isSoft()]
+hard = [blockage.getBBox() for blockage in block.getBlockages() if not blockage.isSoft()]
 for upper, lower in PAIRS:
     if upper not in srams or lower not in srams:
         continue
     south, north = srams[lower].getBBox().yMax(), srams[upper].getBBox().yMin()
     mouth_x = min(srams[upper].getBBox().xMax(), srams[lower].getBBox().xMax())
-    covered = [box for box in soft if box.yMin() <= south and box.yMax() >= north and box.xMin() <= mouth_x <= box.xMax()]
-    check("mouth " + upper, bool(covered), "soft blockage across the channel's east end" if covered else "no soft blockage at x %.1f um" % microns(mouth_x))
+    for end, mouth_x in (("east", min(srams[upper].getBBox().xMax(), srams[lower].getBBox().xMax())),
+                         ("west", srams[upper].getBBox().xMin())):
+        covered = [box for box in soft if box.yMin() <= south and box.yMax() >= north and box.xMin() <= mouth_x <= box.xMax()]
+        check("mouth %s %s" % (end, upper), bool(covered),
+              "soft blockage across the channel's %s end" % end if covered else "no soft blockage at x %.1f um" % microns(mouth_x))
+    middle_x = (srams[upper].getBBox().xMin() + min(srams[upper].getBBox().xMax(), srams[lower].getBBox().xMax())) // 2
+    middle_y = (south + north) // 2
+    blocked = [box for box in hard if box.xMin() <= middle_x <= box.xMax() and box.yMin() <= middle_y <= box.yMax()]
+    check("middle " + upper, bool(blocked),
+          "hard blockage in the channel's middle" if blocked else "no hard blockage at (%.1f, %.1f) um" % (microns(middle_x), microns(middle_y)))
+
+# Corridor beside the column
+column_south = min(inst.getBBox().yMin() for inst in srams.values())
+column_north = max(inst.getBBox().yMax() for inst in srams.values())
+corridor = [box for box in hard if box.xMin() <= core.xMin() and box.xMax() >= min(inst.getBBox().xMin() for inst in srams.values())
+            and box.yMin() <= column_south and box.yMax() >= column_north]
+check("corridor", bool(corridor), "hard blockage across the corridor" if corridor else "no hard blockage between the core's west edge and the column")
 
 # Output registers in their channel
 for upper, lower in PAIRS:
@@ -189,6 +219,17 @@ for upper, lower in PAIRS:
                         outside.append(inst.getName())
     check("read registers " + upper, flops > 0 and not outside and not others,
           "%d flops on A_DOUT, %d outside the channel, %d other loads %s" % (flops, len(outside), len(others), " ".join((outside + others)[:3])))
+
+# Result-side interface registers in the north-east corner
+corner_x = core.xMax() - int(float(settings["BUSHLARK_RESULT_REGION_WIDTH"]) * 1000)
+corner_y = core.yMax() - int(float(settings["BUSHLARK_RESULT_REGION_HEIGHT"]) * 1000)
+result_side = [inst for name, inst in instances.items()
+               if re.match(r"u_core\.(u_result_port|u_res_fifo\.g_sync|u_irq_sync|u_core_alive_sync|u_ifc_rst)\.", name)
+               and inst.getMaster().getName().startswith("sg13g2_sdf")]
+outside = [inst.getName() for inst in result_side
+           if inst.getBBox().xMin() < corner_x or inst.getBBox().yMin() < corner_y]
+check("result registers", result_side and not outside,
+      "%d in the north-east corner, %d outside %s" % (len(result_side) - len(outside), len(outside), " ".join(outside[:3])))
 
 # Scan flops
 plain = [inst.getName() for inst in instances.values() if re.match(r"sg13g2_df", inst.getMaster().getName())]

@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work, by
 reviewers who had no part in it and worked concrete cases through it. A second
 review of the plan found three more cases. Each row gives the failing case,
 its severity, the fix taken into the plan and specification, and the test or
-run that covers it. A row whose run has not been made yet says so.
+run that covers it. A row whose run has not been made yet says so. Rows F1
+and F2 were found by the implementation runs, not by a review, and the
+changes that they brought have not been reviewed.
 
 .. list-table::
    :header-rows: 1
@@ -121,3 +123,24 @@ run that covers it. A row whose run has not been made yet says so.
        follows the same rule.
      - Every bench run with ``annex_f`` on (``workload``, ``annex``,
        ``small``), records compared with the model.
+   * - F1
+     - high
+     - The column stood flush with the core's west edge, so every channel was
+       closed at its west end, and the placer filled the channels with
+       unrelated logic (53,000 um2 of cells in the ``u_win0``/``u_win1``
+       channel). The first global routes left 3,780 overflowed edges over the
+       SRAMs and in the west pad ring, where nets from the channels and the
+       north-west corner went round the column.
+     - A corridor of 100.8 um between the core's west edge and the column
+       opens each channel at both ends. A hard blockage covers each channel's
+       middle, and the SRAM pin edges lie 0.8 um past a global-route cell
+       boundary.
+     - Global route of run 4, with the congestion map in ``runs/``.
+   * - F2
+     - medium
+     - The interface tree reached 294 registers in the north-west corner and
+       31 result-side registers near the result pads, about 1.8 mm apart, and
+       its skew was 0.945 ns at the slow corner against 0.6 ns.
+     - The result-side registers of ``ifc_clk`` are fenced in the north-east
+       corner, about as far from the ``ifc_clk`` pad as the pixel registers.
+     - Clock report of run 4.

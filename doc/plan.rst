@@ -497,22 +497,42 @@ corners of 180 um, 1,480 um, plus the bond pads and seal ring. With about
 Floorplan
 ---------
 
-The data flows from west to east. The eight SRAMs stand in one column along
+The data flows from west to east. The eight SRAMs stand in one column near
 the west edge of the core, in four facing pairs. The upper SRAM of a pair is
 unflipped (pins down) and the lower is mirrored about x (pins up), so their
 pins face the channel between them. From north to south: ``u_win0`` and
 ``u_win1``, ``u_win2`` and ``u_win3``, ``u_cur0`` and ``u_cur1``, ``u_vec``
 and ``u_coef``. The SRAMs block Metal1 to Metal4, so every net of a channel
-leaves through its east mouth on Metal3 and Metal5. A window or current
-channel carries about 280 nets (128 registered read bits, 128 write bits,
-address and enables), and is 120 um wide. The ``u_vec`` and ``u_coef`` channel
-carries fewer and is 80 um wide. No SRAM is rotated, because its Metal2 pins
-must leave vertically. The interface logic, the parser and the loaders sit in
-the north-west corner above the column, near the pixel pads. The search array
-stands east of the window and current pairs, with ``window_align`` at the
-channel mouths. The decision units, the record builder and ``result_port`` lie
-towards the east pads. Halos and soft blockages keep logic out of the channel
-mouths.
+leaves through one of its two mouths on Metal3 and Metal5. A window or
+current channel carries about 280 nets (128 registered read bits, 128 write
+bits, address and enables), and is 120 um wide. The ``u_vec`` and ``u_coef``
+channel carries fewer and is 80 um wide. No SRAM is rotated, because its
+Metal2 pins must leave vertically.
+
+A corridor of 100.8 um (210 Metal2 pitches) lies between the core's west
+edge and the column, so that each channel is open at both ends. The write
+data from the loaders in the north-west corner enter the channels from the
+west, and the pixel pads beside the column reach the interface logic without
+crossing it. Each edge that carries pins lies 0.8 um past a boundary of the
+global router's 7.2 um cells, so that the cell holding the pins keeps most
+of its tracks. A channel is therefore up to 7.2 um wider than its nominal
+size.
+
+Only the SRAMs' own cells belong in a channel: the read registers in the
+rows next to the pins, the read clock gates, the SRAM clock buffers and the
+tie cells. A hard blockage covers the middle of each channel, 30 um from
+each SRAM edge, and soft blockages 60 um long cover both mouths, so that no
+other logic brings nets into the channel.
+
+The interface logic, the parser and the loaders sit in the north-west corner
+above the column, near the pixel pads. The search array stands east of the
+window and current pairs, with ``window_align`` at the east mouths. The
+decision units and the record builder lie towards the east pads. The
+interface domain's result-side registers (``result_port``, the read side of
+the result FIFO, the interrupt and reset synchronizers) are held in a region
+250 um deep between the ``ifc_clk`` pad and the north-east corner. There the
+interface tree reaches them at about the same delay as the pixel registers,
+and their paths to the result pads have most of the 37 ns period to spare.
 
 Clock tree
 ----------

@@ -56,9 +56,20 @@ export BUSHLARK_WIDE_CHANNEL = 120
 export BUSHLARK_NARROW_CHANNEL = 80
 export BUSHLARK_PAIR_GAP = 12
 export BUSHLARK_MACRO_HALO = 10
+# Corridor between the core's west edge and the column, 210 Metal2 pitches
+export BUSHLARK_WEST_CORRIDOR = 100.8
+# Rows kept for the SRAMs' own cells at each channel edge, past the halo
+export BUSHLARK_CHANNEL_STRIP = 20
+# The global router's cell (15 Metal2 pitches of 0.48 um), and how far an
+# SRAM edge with pins reaches into the cell that holds its pins
+export BUSHLARK_GCELL = 7.2
+export BUSHLARK_PIN_OVERLAP = 0.8
 
 # Placement
 export PLACE_DENSITY = 0.65
+# Fence for the interface domain's result-side registers, in the north-east corner
+export BUSHLARK_RESULT_REGION_WIDTH = 150
+export BUSHLARK_RESULT_REGION_HEIGHT = 100
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
@@ -72,7 +83,7 @@ export BUSHLARK_REBUFFER_CHAIN = 6
 # Leaves of 8 sinks at most, for Liberty's fanout limit of 8.
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 60
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SRAM_BUF = sg13g2_buf_8

@@ -77,6 +77,55 @@ foreach sram [$block getInsts] {
     puts "place: [llength $flops] read registers of [$sram getName] fixed in [expr {$row_index + 1}] rows"
 }
 
+# Place the interface domain's result-side registers near the ifc_clk pad
+# The pixel port's registers and the pixel FIFO's write side stand in the
+# north-west corner, near the pixel pads. The interface domain's other
+# registers (the result port, the result FIFO's read side, the interrupt and
+# reset synchronizers) would follow the result pads to the south-east, about
+# 1.8 mm from the others, and the interface tree could not balance the two
+# groups within its skew limit. They are fixed in the north-east corner
+# instead, about as far from the ifc_clk pad as the pixel registers. Their
+# paths to the result pads have most of the 37 ns period to spare. A fence
+# made the placer diverge (GPL-0304), so the flops are placed here.
+set core [$block getCoreArea]
+set corner_rows {}
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box xMax] >= [$core xMax] - [ord::microns_to_dbu $::env(BUSHLARK_RESULT_REGION_WIDTH)]
+        && [$row_box yMin] >= [$core yMax] - [ord::microns_to_dbu $::env(BUSHLARK_RESULT_REGION_HEIGHT)]} {
+        lappend corner_rows [list [expr {-[$row_box yMin]}] $row]
+    }
+}
+set corner_rows [lsort -integer -index 0 $corner_rows]
+set region_west [expr {[$core xMax] - [ord::microns_to_dbu $::env(BUSHLARK_RESULT_REGION_WIDTH)]}]
+set row_index 0
+set next_x [$core xMax]
+set members 0
+foreach cell [all_registers -clock ifc_clk -cells] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match u_core.u_pixel_port.* [$inst getName]] || [string match u_core.u_pix_fifo.* [$inst getName]]} continue
+    set width [[$inst getMaster] getWidth]
+    if {$next_x - $width < $region_west} {
+        incr row_index
+        set next_x [$core xMax]
+    }
+    if {$row_index >= [llength $corner_rows]} {
+        error "place: no room for the result-side registers in the north-east corner"
+    }
+    set row [lindex $corner_rows $row_index 1]
+    set site [[$row getSite] getWidth]
+    set x [expr {[[$row getBBox] xMin] + (($next_x - $width - [[$row getBBox] xMin]) / $site) * $site}]
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x [[$row getBBox] yMin]
+    $inst setPlacementStatus FIRM
+    set next_x [expr {$x - 2 * $site}]
+    incr members
+}
+if {$members == 0} {
+    error "place: no result-side registers of ifc_clk found"
+}
+puts "place: $members interface registers fixed in [expr {$row_index + 1}] rows of the north-east corner"
+
 # Spread the cells around the fixed column
 set options [list -density $::env(PLACE_DENSITY) -skip_io]
 if {$::env(GPL_TIMING_DRIVEN)} {

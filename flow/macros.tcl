@@ -32,7 +32,23 @@ set pairs [list \
     [list u_win3 u_win2 $::env(BUSHLARK_WIDE_CHANNEL)] \
     [list u_win1 u_win0 $::env(BUSHLARK_WIDE_CHANNEL)]]
 
-# Stack the pairs from the core's south edge
+# Put each pin edge just inside a global-route cell
+# The router counts a cell that an SRAM mostly covers as blocked, and a pin in
+# such a cell can only be reached through overflow. Each edge with pins is
+# therefore placed a small overlap past a cell boundary, into the cell that
+# holds the pins, which then keeps most of its tracks.
+set gcell $::env(BUSHLARK_GCELL)
+set overlap $::env(BUSHLARK_PIN_OVERLAP)
+proc edge_up {y offset gcell} {
+    # Smallest y' >= y with y' = k * gcell + offset
+    return [expr {ceil(($y - $offset) / $gcell - 1e-9) * $gcell + $offset}]
+}
+
+# Stack the pairs from the core's south edge, east of the west corridor
+# The corridor opens each channel's west end, so that the nets between the
+# channels and the loaders in the north-west corner, and the pixel pads on the
+# west side, pass the column without crossing it.
+set column_west [expr {$core_west + $::env(BUSHLARK_WEST_CORRIDOR)}]
 set y $core_south
 set report [open $::env(FLOW_DIR)/reports/macros.rpt w]
 set channels {}
@@ -44,10 +60,13 @@ foreach pair $pairs {
     set upper_height [ord::dbu_to_microns [[$upper getMaster] getHeight]]
 
     # Mirror the lower SRAM about x so that its pins face up
-    place_macro -macro_name [$lower getName] -location [list $core_west $y] -orientation MX -exact
-    set channel_south [expr {$y + $lower_height}]
-    set upper_y [on_grid [expr {$channel_south + $channel}]]
-    place_macro -macro_name [$upper getName] -location [list $core_west $upper_y] -orientation R0 -exact
+    set channel_south [on_grid [edge_up [expr {$y + $lower_height}] $overlap $gcell]]
+    set lower_y [expr {$channel_south - $lower_height}]
+    place_macro -macro_name [$lower getName] -location [list $column_west $lower_y] -orientation MX -exact
+
+    # The upper SRAM keeps its pins down, at least a channel higher
+    set upper_y [on_grid [edge_up [expr {$channel_south + $channel}] [expr {$gcell - $overlap}] $gcell]]
+    place_macro -macro_name [$upper getName] -location [list $column_west $upper_y] -orientation R0 -exact
     set channel_north $upper_y
     set y [on_grid [expr {$upper_y + $upper_height + $gap}]]
 
@@ -78,16 +97,46 @@ cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep the channel mouths clear for routing
 # A soft blockage lets buffers in but keeps the placer's logic out, so the
-# channel's nets can leave eastwards on Metal3 and Metal5.
+# channel's nets can leave on Metal3 and Metal5 at both ends.
 set mouth 30.0
 foreach channel $channels {
     lassign $channel lower_name upper_name south north narrow wide
-    set x1 [ord::microns_to_dbu [expr {$core_west + $narrow - $mouth}]]
-    set x2 [ord::microns_to_dbu [expr {$core_west + $wide + $halo + $mouth}]]
-    set blockage [odb::dbBlockage_create $block $x1 [ord::microns_to_dbu $south] $x2 [ord::microns_to_dbu $north]]
-    $blockage setSoft
-    puts $report "mouth $upper_name $lower_name [ord::dbu_to_microns $x1] $south [ord::dbu_to_microns $x2] $north"
+    foreach {x1 x2} [list \
+        [expr {$column_west + $narrow - $mouth}] [expr {$column_west + $wide + $halo + $mouth}] \
+        [expr {$column_west - $mouth}] [expr {$column_west + $mouth}]] {
+        set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $south] \
+            [ord::microns_to_dbu $x2] [ord::microns_to_dbu $north]]
+        $blockage setSoft
+        puts $report "mouth $upper_name $lower_name [format %.3f $x1] $south [format %.3f $x2] $north"
+    }
 }
+
+# Keep other logic out of the channels' middle
+# Only the SRAMs' own cells belong in a channel: the read registers in the rows
+# next to the pins, the read clock gates, the clock buffers and the tie cells.
+# Logic that the placer would spread into the middle brings nets of its own,
+# which have no way out but the channel's mouths, so the middle is blocked.
+set strip $::env(BUSHLARK_CHANNEL_STRIP)
+foreach channel $channels {
+    lassign $channel lower_name upper_name south north narrow wide
+    set y1 [expr {$south + $halo + $strip}]
+    set y2 [expr {$north - $halo - $strip}]
+    if {$y2 <= $y1} continue
+    set x1 [expr {$column_west + $mouth}]
+    set x2 [expr {$column_west + $narrow - $mouth}]
+    odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
+        [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
+    puts $report "middle $upper_name $lower_name [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]"
+}
+
+# Keep cells out of the corridor beside the column
+# The corridor carries the nets between the north-west corner and the
+# channels' west mouths. A cell placed in it is reached by the clock and reset
+# trees only round the column, and run 4's first tree clocked the intra
+# unit's flops there 0.8 ns after the others.
+set blockage [odb::dbBlockage_create $block [ord::microns_to_dbu $core_west] [ord::microns_to_dbu $core_south] \
+    [ord::microns_to_dbu $column_west] [ord::microns_to_dbu $column_top]]
+puts $report "corridor [format %.3f $core_west] [format %.3f $core_south] [format %.3f $column_west] [format %.3f $column_top]"
 
 close $report
 
