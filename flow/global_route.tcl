@@ -1,4 +1,4 @@
-# Global route and antenna repair
+# Global route
 
 source flow/common.tcl
 read_stage_input
@@ -54,24 +54,27 @@ gui::set_heatmap Routing rebuild
 save_image -area $area -width 1000 $::env(FLOW_DIR)/reports/congestion.png
 puts "groute: congestion map in $::env(FLOW_DIR)/reports/congestion.png"
 
-# Repair antennas with diodes
-# The repair reroutes the nets that it touches with the router's congestion
-# iterations, which cannot clear the overflow in blocked cells and took over
-# five minutes a round: two are enough to settle the new wires.
-grt::set_congestion_iterations 2
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 30
+# Repair on global-route parasitics
+# The routed wires are longer than the placement estimate, and fanout buffers
+# that repair chose at placement then drive up to 0.3 pF with 2 ns slews. The
+# touched nets are routed again incrementally.
+estimate_parasitics -global_routing
+report_stage_timing 12_groute_before
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(BUSHLARK_SETUP_MARGIN) \
+    -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+detailed_placement
 check_placement -verbose
-set antennas [check_antennas]
+file delete -force $congestion
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+set overflow_after [read_overflow $congestion]
+puts "groute: overflow $overflow_after after repair"
 
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
 report_stage_timing 12_groute
-set diodes 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
-        incr diodes
-    }
-}
-report_stage_figures 12_groute [dict create overflow $overflow antenna_nets $antennas diodes $diodes]
+report_stage_figures 12_groute [dict create overflow_first $overflow overflow $overflow_after]
 
 write_stage_output
