@@ -163,6 +163,11 @@ for index in sorted(chains):
         pins = instances[name][1]
         expected = scan_in.get(index) if position == 0 else order[position - 1]
         source = source_through_buffers(pins.get("SCD"), instances, driven)
+        if position == 0 and source == "u_scan_in_gate_%d" % index:
+            # The chain input is gated by test_mode
+            gate_pins = instances[source][1]
+            if source_through_buffers(gate_pins.get("B"), instances, driven) == "u_pad_test_mode":
+                source = source_through_buffers(gate_pins.get("A"), instances, driven)
         if source != expected:
             broken.append((position, name, "SCD from %s" % source))
         if source_through_buffers(pins.get("SCE"), instances, driven) != "u_pad_scan_en":

@@ -54,12 +54,13 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ifc_clk]
 set_false_path -hold -from [get_clocks ifc_clk] -to [get_clocks core_clk]
 
 # Scan ports in the flow
-# With scan_en and test_mode free, the paths from the scan input pads to the
-# first flop of each core chain, and from the last flop to the scan output
-# pads, are timed as crossings of one core period. They only shift, and the
-# shift mode leaves 17.5 ns after the tester's 32.5 ns input delay and 30 ns
-# before its 20 ns output delay. Each bound adds the functional port delay,
-# which the path counts.
+# With scan_en and test_mode free, the paths from the scan input pads through
+# the chain-input gates to the first flop of each core chain, and from the last
+# flop to the scan output pads, are timed as crossings of one core period. They
+# only shift, and the shift mode leaves 17.5 ns after the tester's 32.5 ns
+# input delay and 30 ns before its 20 ns output delay. Each bound adds the
+# functional port delay, which the path counts. In the functional mode
+# test_mode at 0 closes the chain-input gates and the scan-out multiplexers.
 if {[info exists ::env(BUSHLARK_FLOW_SDC)]} {
     set_max_delay 41.6 -from [get_ports {pix_data[*]}] -to [get_pins */SCD]
     set_max_delay 44.8 -through [get_pins {u_scan_out_*/X}] -to [get_ports {res_data[*]}]

@@ -126,15 +126,28 @@ foreach chain $chains {
 }
 
 # Connect the enables, the inputs and the chain ends
+# Each chain's input passes an AND gate with test_mode. The scan data pin's
+# setup and hold checks do not depend on scan_en in the cell's Liberty, so
+# without the gate the functional mode would time pix_data[7:0] into the
+# chain heads, a path that only exists in test.
 set enable [[[$block findInst u_pad_scan_en] findITerm p2c] getNet]
+set test_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
 set list_file [open $::env(FLOW_DIR)/reports/scan_chains.txt w]
 set report [open $::env(FLOW_DIR)/reports/scan_chains.rpt w]
 set ties {}
 set placed 0
 for {set index 0} {$index < $chain_count} {incr index} {
     set order [lindex $stitched $index]
-    set previous [[[$block findInst u_pad_pix_data_$index] findITerm p2c] getNet]
-    set scan_in [$previous getName]
+    set pad_net [[[$block findInst u_pad_pix_data_$index] findITerm p2c] getNet]
+    set scan_in [$pad_net getName]
+    set gate [odb::dbInst_create $block $gate_master u_scan_in_gate_$index]
+    set previous [odb::dbNet_create $block scan_in_$index]
+    [$gate findITerm A] connect $pad_net
+    [$gate findITerm B] connect $test_net
+    [$gate findITerm X] connect $previous
+    $gate setLocation {*}[[lindex $order 0] getLocation]
+    $gate setPlacementStatus PLACED
     set position 0
     foreach inst $order {
         reconnect [$inst findITerm SCE] $enable
