@@ -37,7 +37,7 @@ ci: function-ci model-check cases-check flow-ci
 # Full sign-off from a clean checkout
 # The command runs first, then every own check, and the target fails if any
 # of them failed; signoff/pending lists the misses that are known.
-signoff: gds
+signoff: gds views
 	$(MAKE) signoff-run
 
 signoff-run:

@@ -22,6 +22,7 @@ ORFS := taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 FLOW_LIBS := $(FLOW_DIR)/libs
 SRAM_SLOW_LIBS := $(foreach m,$(SRAMS),$(FLOW_LIBS)/$(m)_slow_1p08V_125C.lib)
 SRAM_FAST_LIBS := $(foreach m,$(SRAMS),$(FLOW_LIBS)/$(m)_fast_1p32V_m55C.lib)
+SRAM_TYPICAL_LIBS := $(foreach m,$(SRAMS),$(FLOW_LIBS)/$(m)_typ_1p20V_25C.lib)
 
 $(FLOW_LIBS)/%.lib: $(KIT)/lib/%.lib
 	@mkdir -p $(@D)
@@ -34,14 +35,17 @@ export FLOW_DIR
 export PLATFORM_DIR = $(KIT)
 export SLOW_LIBS = $(KIT)/lib/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_SLOW_LIBS) $(KIT)/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 export FAST_LIBS = $(KIT)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_FAST_LIBS) $(KIT)/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+export TYPICAL_LIBS = $(KIT)/lib/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_TYPICAL_LIBS) $(KIT)/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 OPENROAD_RUN := taskset -c $(FLOW_CPUS) openroad -no_init -exit -threads $(NUM_CORES)
 # The congestion map is drawn by the GUI, which runs without a display
 OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -no_init -no_splash -gui -exit -threads $(NUM_CORES)
 
-SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/stamps/synth_settings.mk constraints/bushlark_func.sdc
+# Synthesis takes its clock period from ABC_CLOCK_PERIOD_IN_PS, so a change of
+# the constraints does not rerun it.
+SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/stamps/synth_settings.mk
 COMMON_INPUTS := flow/common.tcl flow/config.mk constraints/bushlark_func.sdc
 
-.PHONY: synth floorplan place repair cts groute route final gds flow-ci flow-checks FORCE
+.PHONY: synth floorplan place repair cts groute route final gds views flow-ci flow-checks FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/6_pdn.odb
@@ -127,6 +131,51 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
 	taskset -c $(FLOW_CPUS) klayout -zz -r flow/picture.py -rd gds=$(FLOW_DIR)/final.gds -rd png=$@ \
 		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/picture.log || true
+
+# Hand-off views of the final database
+# Each corner's timing model comes from a session of its own. The slow session
+# also writes the abstract and the one SPEF that the other two read.
+VIEWS_DIR := $(FLOW_DIR)/views
+VIEW_INPUTS := flow/views.tcl $(FLOW_DIR)/14_final.odb constraints/bushlark_func.sdc $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl
+# VIEW_PARASITICS=placement takes placement estimates in place of extraction,
+# for a database that is not routed yet. The setting is stamped, so that a
+# change of it rebuilds the views.
+VIEW_PARASITICS ?= extract
+
+views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/bushlark_$(corner).lib) \
+	$(VIEWS_DIR)/bushlark_func.sdc $(VIEWS_DIR)/bushlark_shift.sdc
+
+$(FLOW_DIR)/stamps/views_settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "VIEW_PARASITICS=$(VIEW_PARASITICS)" > $@
+
+# corner, Liberty, outputs besides the timing model, extra inputs
+define view_corner
+$(FLOW_DIR)/stamps/views_$(1).sha: FORCE $(FLOW_DIR)/14_final.odb $(FLOW_DIR)/stamps/views_settings.txt $(2) $(4)
+	@$$(STAMP) $$@ $(VIEW_INPUTS) $(FLOW_DIR)/stamps/views_settings.txt $(2) $(4)
+
+$(VIEWS_DIR)/bushlark_$(1).lib $(3) &: $(FLOW_DIR)/stamps/views_$(1).sha
+	@echo "flow: views at the $(1) corner"
+	@mkdir -p $(FLOW_DIR)/logs $(VIEWS_DIR)
+	@rm -f $(VIEWS_DIR)/bushlark_$(1).lib $(3)
+	/usr/bin/time -f "flow: views_$(1) took %e s" \
+		env STAGE_INPUT=$(FLOW_DIR)/14_final.odb VIEW_CORNER=$(1) VIEW_PARASITICS=$(VIEW_PARASITICS) \
+		$(OPENROAD_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
+		|| { tail -n 30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
+	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/views_$(1).log || true
+endef
+
+$(eval $(call view_corner,slow,$(SLOW_LIBS),$(VIEWS_DIR)/bushlark.lef $(VIEWS_DIR)/bushlark.spef,))
+$(eval $(call view_corner,typical,$(TYPICAL_LIBS),,$(VIEWS_DIR)/bushlark.spef))
+$(eval $(call view_corner,fast,$(FAST_LIBS),,$(VIEWS_DIR)/bushlark.spef))
+
+# Copy the sign-off constraints as the hand-off SDC
+# They are the files that sign-off times, with the reason for every exception.
+# A reader sets ::clock_tree_built to 1 for propagated clocks and leaves
+# BUSHLARK_FLOW_SDC unset, as sign-off does.
+$(VIEWS_DIR)/%.sdc: constraints/%.sdc
+	@mkdir -p $(@D)
+	cp $< $@
 
 # CI checks on the placed database
 # Fail on an SDC name that matches nothing, which the timer only warns about.

@@ -12,7 +12,9 @@ for file in "$@"; do
         exit 1
     fi
 done
-sha256sum "$@" > "$stamp.new"
+# Files under the flow folder are named relative to it, so that a stamp
+# carries over to a copy of the folder.
+sha256sum "$@" | sed -e "s|  $(pwd)/|  |" -e "s|  ${FLOW_DIR:-build/flow}/|  FLOW_DIR/|" > "$stamp.new"
 if cmp -s "$stamp.new" "$stamp"; then
     rm -f "$stamp.new"
 else
