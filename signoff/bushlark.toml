@@ -38,6 +38,18 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
 
+# Main rule deck only, as at a release of over 10,000 cells
+[decks]
+extra_rules = false
+
+# Scan chains, stitched after placement
+# The chains reuse pix_data[7:0] and res_data[7:0], which the RTL already has,
+# and the scan-out multiplexer selects the record bytes while test_mode is 0.
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+stage = "layout"
+reason = "scan flops are swapped in and stitched by location after synthesis"
+
 # Output pads at the board load
 [[timing.macro_pin]]
 name = [
@@ -84,6 +96,8 @@ modes = ["shift"]
 reason = "test_mode bypasses both reset_sync cells so that the tester controls every flop"
 
 # FIFO pointers, each bit through its own sync_cell
+# A Gray pointer's top bit equals the binary count's, and synthesis keeps one
+# register for both, under the binary name.
 [[crossing]]
 scheme = "synchroniser"
 from = [
@@ -91,6 +105,10 @@ from = [
     "u_core.u_pix_fifo.rd_gray",
     "u_core.u_res_fifo.wr_gray",
     "u_core.u_res_fifo.rd_gray",
+    "u_core.u_pix_fifo.wr_bin[4]",
+    "u_core.u_pix_fifo.rd_bin[4]",
+    "u_core.u_res_fifo.wr_bin[2]",
+    "u_core.u_res_fifo.rd_bin[2]",
 ]
 reason = "Gray-coded FIFO pointers"
 
