@@ -451,7 +451,7 @@ the eight candidate rows and the half-pixel interpolator. Eight rows is the
 smallest legal size and the nearest to the estimate, and it gives 1,984
 cycles for the integer search and 2,562 cycles a macroblock at full port rate
 in the testbench's workload. The size sets the die through the 52% starting
-utilization, so the die is 2,481 um rather than the 2.25 mm first estimated.
+utilization, so the die is 2,487 um rather than the 2.25 mm first estimated.
 
 Timing budget
 -------------
@@ -474,6 +474,11 @@ Pixel inputs are budgeted 24.1 ns of the 37.04 ns period (65%), leaving
 ``pix_ready`` comes straight from a flop, computed a cycle ahead from the
 FIFO's free space.
 
+The chip is timed as one flat level. It has no hardened partitions and no
+timing views below the top, so the flat timing of a hierarchy against its
+blocks' views does not apply: sign-off times every path of the chip from the
+final netlist and its extracted parasitics in one piece.
+
 Pads and die
 ------------
 
@@ -491,8 +496,33 @@ pad-limited sizes, fixed at RTL freeze. The core-limited core side is
 ``sqrt((cell area + 637,731 um2) / 0.52)``. The die adds the pad ring
 (180 um), the bond pads (70 um) and the seal ring offset on each side. The
 pad-limited size follows from the busiest side: 14 pads of 80 um and two
-corners of 180 um, 1,480 um, plus the bond pads and seal ring. With about
-650,000 um2 of cells the core is about 1,570 um square and sets the size.
+corners of 180 um, 1,480 um, plus the bond pads and seal ring.
+
+The RTL was frozen at commit ``4d0f977``, and the floorplan stage derives the
+die from that RTL's synthesized netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard-cell area after synthesis, buffers removed
+     - 984,659 um2
+   * - SRAM area
+     - 637,731 um2
+   * - core-limited core side at 52%
+     - 1,766.3 um
+   * - core-limited die (core plus 2 x 360 um)
+     - 2,486.3 um
+   * - pad-limited die (1,480 um plus 2 x 140 um)
+     - 1,760 um
+   * - die, rounded up to a whole micrometre
+     - 2,487 um, core-limited
+   * - core
+     - 360 um to 2,127 um on both axes, 52.0% starting utilization
+
+Later RTL changes need a reason from a report, a review or a failing test,
+and the floorplan stage derives the die again from the new netlist.
 
 Floorplan
 ---------

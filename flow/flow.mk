@@ -53,7 +53,7 @@ place: $(FLOW_DIR)/9_dplace.odb
 repair: $(FLOW_DIR)/10_repair.odb
 cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
-route: $(FLOW_DIR)/13_droute.odb
+route: $(FLOW_DIR)/13_antenna.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/layout.png
 
@@ -106,7 +106,8 @@ $(eval $(call flow_stage,10_repair,repair_timing,9_dplace,))
 $(eval $(call flow_stage,11_cts,clock_tree,10_repair,))
 $(eval $(call flow_stage,12_groute,global_route,11_cts,,$(OPENROAD_GUI)))
 $(eval $(call flow_stage,13_droute,detail_route,12_groute,))
-$(eval $(call flow_stage,14_final,final,13_droute,))
+$(eval $(call flow_stage,13_antenna,antenna,13_droute,))
+$(eval $(call flow_stage,14_final,final,13_antenna,))
 
 # Layout views of the final database
 # The GDS is streamed from the DEF in its own folder, since the layer map
@@ -116,7 +117,7 @@ KLAYOUT_RUN := taskset -c $(FLOW_CPUS) env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) \
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 $(FLOW_DIR)/stamps/final_gds.sha: FORCE $(FLOW_DIR)/final.odb
-	@$(STAMP) $@ flow/stream.sh $(FLOW_DIR)/14_final.odb
+	@$(STAMP) $@ flow/stream.sh flow/fill_density.py $(FLOW_DIR)/14_final.odb
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/final_gds.sha
 	@echo "flow: stage gds"

@@ -32,7 +32,13 @@ $KLAYOUT_RUN -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py 
     -rd width=$die -rd height=$die -rd input=$FLOW_DIR/streamed.gds -rd output=$FLOW_DIR/sealed.gds
 
 # Fill the metals inside the seal ring
+# The kit's own Activ and GatPoly step did not finish within 27 minutes on
+# this die, so it is left out here.
 echo "stream: metal fill"
 $KLAYOUT_RUN -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
-    -rd no_activ -rd output_file=$FLOW_DIR/final.gds $FLOW_DIR/sealed.gds
+    -rd no_activ -rd output_file=$FLOW_DIR/metal_filled.gds $FLOW_DIR/sealed.gds
+
+# Fill Activ and GatPoly in the top cell
+echo "stream: Activ and GatPoly fill"
+$KLAYOUT_RUN -r flow/fill_density.py -rd input=$FLOW_DIR/metal_filled.gds -rd output=$FLOW_DIR/final.gds
 echo "stream: wrote $FLOW_DIR/final.gds"

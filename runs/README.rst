@@ -49,3 +49,13 @@ is standard cells without SRAMs and pads.
      - not run
      - 1,284,352
      - :doc:`run03_clock_tree`
+   * - 4
+     - flow of the commit that adds run 4
+     - GDS with seal ring and fill; extracted timing
+     - -2.100
+     - -101.1
+     - -0.340 (fast -0.151)
+     - 0
+     - router 0, antenna 0; decks not run
+     - 1,281,841
+     - :doc:`run04_open_channels`
