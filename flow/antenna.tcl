@@ -1,6 +1,7 @@
 # Antenna repair
 
 source flow/common.tcl
+source flow/legalise.tcl
 read_stage_input
 set ::clock_tree_built 1
 read_stage_constraints
@@ -10,15 +11,17 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 # Repair with diodes and route the touched nets again
 # Repair at global route reroutes its nets through the congestion iterations
 # and ran for over twenty minutes, so it works on the routed wires here. The
-# rows are full of fill cells, which make way for the diodes first.
+# rows are full of fill cells, which make way for the diodes first. Only the
+# diodes are legalised, so that no routed cell leaves its wires.
 set rounds 0
 set antennas [check_antennas]
 puts "antenna: $antennas nets over the ratio after routing"
 while {$antennas > 0 && $rounds < 3} {
     incr rounds
     remove_fillers
+    set masters [cell_masters $block]
     repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    detailed_placement
+    legalise_changed $block $masters
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \

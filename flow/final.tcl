@@ -1,6 +1,7 @@
 # Final database, DEF and netlist
 
 source flow/common.tcl
+source flow/extract.tcl
 read_stage_input
 set ::clock_tree_built 1
 read_stage_constraints
@@ -15,12 +16,9 @@ write_def $::env(FLOW_DIR)/final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $::env(FLOW_DIR)/final.v
 puts "final: wrote the database, $::env(FLOW_DIR)/final.def and $::env(FLOW_DIR)/final.v"
 
-# Extract parasitics and annotate each corner
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(FLOW_DIR)/final.spef
-foreach corner {slow fast} {
-    read_spef -corner $corner $::env(FLOW_DIR)/final.spef
-}
+# Extract parasitics, maximum RC for the slow corner and minimum RC for the
+# fast one, and annotate each corner with its own
+read_corner_spefs [extract_corners $::env(FLOW_DIR)/final]
 
 # Report timing on extracted parasitics
 report_stage_timing 14_final

@@ -45,7 +45,7 @@ OPENROAD_GUI := env QT_QPA_PLATFORM=offscreen taskset -c $(FLOW_CPUS) openroad -
 SYNTH_INPUTS := $(VERILOG_FILES) $(FLOW_DIR)/stamps/synth_settings.mk
 COMMON_INPUTS := flow/common.tcl flow/config.mk constraints/bushlark_func.sdc
 
-.PHONY: synth floorplan place repair cts groute route final gds views flow-ci flow-checks FORCE
+.PHONY: flow-script synth floorplan place repair cts groute route eco final gds views flow-ci flow-checks FORCE
 
 synth: $(FLOW_DIR)/1_synth.odb
 floorplan: $(FLOW_DIR)/6_pdn.odb
@@ -54,6 +54,7 @@ repair: $(FLOW_DIR)/10_repair.odb
 cts: $(FLOW_DIR)/11_cts.odb
 groute: $(FLOW_DIR)/12_groute.odb
 route: $(FLOW_DIR)/13_antenna.odb
+eco: $(FLOW_DIR)/13_eco.odb
 final: $(FLOW_DIR)/final.odb
 gds: $(FLOW_DIR)/final.gds $(FLOW_DIR)/reports/layout.png
 
@@ -104,10 +105,11 @@ $(eval $(call flow_stage,8_chains,scan_chains,7_gplace,))
 $(eval $(call flow_stage,9_dplace,detail_place,8_chains,))
 $(eval $(call flow_stage,10_repair,repair_timing,9_dplace,))
 $(eval $(call flow_stage,11_cts,clock_tree,10_repair,))
-$(eval $(call flow_stage,12_groute,global_route,11_cts,,$(OPENROAD_GUI)))
+$(eval $(call flow_stage,12_groute,global_route,11_cts,flow/sram_diodes.tcl,$(OPENROAD_GUI)))
 $(eval $(call flow_stage,13_droute,detail_route,12_groute,))
-$(eval $(call flow_stage,13_antenna,antenna,13_droute,))
-$(eval $(call flow_stage,14_final,final,13_antenna,))
+$(eval $(call flow_stage,13_antenna,antenna,13_droute,flow/legalise.tcl))
+$(eval $(call flow_stage,13_eco,eco,13_antenna,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl))
+$(eval $(call flow_stage,14_final,final,13_eco,flow/extract.tcl))
 
 # Layout views of the final database
 # The GDS is streamed from the DEF in its own folder, since the layer map
@@ -193,3 +195,8 @@ flow-checks: $(FLOW_DIR)/9_dplace.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
 
 flow-ci: flow-checks
 	env -u BUSHLARK_FLOW_SDC signoff run signoff/bushlark.toml --early $(FLOW_DIR)/9_dplace.odb
+
+# A session of one's own with the stages' settings, for diagnosis
+# make flow-script SCRIPT=x.tcl STAGE_INPUT=db.odb [STAGE_OUTPUT=out.odb] FLOW_CPUS=8-11
+flow-script:
+	env STAGE_INPUT=$(STAGE_INPUT) STAGE_OUTPUT=$(STAGE_OUTPUT) $(OPENROAD_RUN) $(SCRIPT)

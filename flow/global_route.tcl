@@ -6,6 +6,13 @@ set ::clock_tree_built 1
 read_stage_constraints
 set block [ord::get_db_block]
 
+# Antenna diodes at the SRAMs, legalised among the placed cells
+source flow/sram_diodes.tcl
+set sram_diodes [sram_diodes_insert]
+global_connect
+detailed_placement
+check_placement -verbose
+
 # Reserve track shares by layer
 # Crowding Metal2 slows detailed routing on IHP, so it keeps the largest share.
 set_global_routing_layer_adjustment Metal2 0.65
@@ -75,6 +82,6 @@ puts "groute: overflow $overflow_after after repair"
 # Report timing on global-route parasitics
 estimate_parasitics -global_routing
 report_stage_timing 12_groute
-report_stage_figures 12_groute [dict create overflow_first $overflow overflow $overflow_after]
+report_stage_figures 12_groute [dict create overflow_first $overflow overflow $overflow_after sram_diodes $sram_diodes]
 
 write_stage_output

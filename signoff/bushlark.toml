@@ -1,6 +1,10 @@
 include = "signoff/bushlark.limits.toml"
 design = "design.json"
 
+# A flat chip of about 79,000 cells on a 2.5 mm die: each tool gets three
+# times its default time-out
+patience = 3
+
 [files]
 synth = "build/flow/synth.v"
 odb = "build/flow/final.odb"

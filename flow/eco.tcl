@@ -1,0 +1,128 @@
+# Timing ECO on the routed database
+#
+# Parasitics come from the routed wires, extracted in a session of its own
+# (extraction drops the router's patches), at maximum RC for the slow corner
+# and minimum RC for the fast one. Repair then works on those figures: the
+# fill comes out, the global router tracks the changed nets, repair_design,
+# setup and hold repair edit the netlist, and only new and resized cells are
+# legalised. The wires of every net whose pins changed, or that reaches a new
+# or resized cell, are removed and those nets routed again; antennas are
+# repaired as in the antenna stage and the rows are filled again.
+
+source flow/common.tcl
+source flow/extract.tcl
+source flow/legalise.tcl
+read_stage_input
+set ::clock_tree_built 1
+read_stage_constraints
+set block [ord::get_db_block]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+regsub {\.odb\.partial$} [file tail $::env(STAGE_OUTPUT)] {} stage
+
+# Extract the input database in a child session
+set prefix $::env(FLOW_DIR)/${stage}_input
+set ::env(EXTRACT_PREFIX) $prefix
+exec openroad -no_init -exit -threads $::env(NUM_CORES) \
+    flow/extract_db.tcl >@ stdout 2>@ stderr
+read_corner_spefs [dict create slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
+report_stage_timing ${stage}_before
+report_stage_figures ${stage}_before
+
+# Each net's pins
+proc net_pins {block} {
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set names {}
+        foreach iterm [$net getITerms] {
+            lappend names "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set pins [$net getName] [lsort $names]
+    }
+    return $pins
+}
+
+remove_fillers
+set masters [cell_masters $block]
+set pins_before [net_pins $block]
+
+# Repair on the extracted parasitics
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin $::env(BUSHLARK_SETUP_MARGIN) \
+    -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+set changed [legalise_changed $block $masters]
+check_placement -verbose
+
+# Remove the wires of nets whose pins changed, or that reach a new or
+# resized cell
+set touched_cells [dict create]
+foreach name $changed {
+    dict set touched_cells $name 1
+}
+set pins_after [net_pins $block]
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+    if {!$touched} {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                set touched 1
+                break
+            }
+        }
+    }
+    if {$touched} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr rerouted
+    }
+}
+puts "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(FLOW_DIR)/reports/${stage}_congestion.rpt
+
+# Fill and route
+filler_placement $::env(FILL_CELLS)
+global_connect
+detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
+
+# Antennas on the new wires, as in the antenna stage
+set rounds 0
+set antennas [check_antennas]
+puts "eco: $antennas nets over the antenna ratio after routing"
+while {$antennas > 0 && $rounds < 3} {
+    incr rounds
+    remove_fillers
+    set masters [cell_masters $block]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+    legalise_changed $block $masters
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+        -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
+    set antennas [check_antennas]
+    puts "eco: antenna round $rounds, $antennas nets over the ratio"
+}
+check_placement -verbose
+set violations [detailed_route_num_drvs]
+set routed [design_is_routed]
+puts "eco: router violations $violations, antenna nets $antennas, routed $routed"
+
+# Slack after the ECO is read at the final stage, from a new extraction, so
+# this report gives counts only
+set figures [dict create changed_cells [llength $changed] rerouted_nets $rerouted \
+    router_violations $violations antenna_nets $antennas routed $routed]
+set report [open $::env(FLOW_DIR)/reports/$stage.rpt w]
+dict for {key value} $figures {
+    puts $report "$key $value"
+    puts "figures: $stage $key $value"
+}
+close $report
+write_stage_output
