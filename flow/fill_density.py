@@ -194,5 +194,44 @@ for label, names, filler, rule, minimum, maximum in density_rules:
     report("%s density %.2f%% before, %.2f%% after, %s %s" % (label, 100 * before, 100 * after, rule, limits))
     if after < minimum or (maximum is not None and after > maximum):
         misses.append("%s density %.2f%% misses %s" % (label, 100 * after, rule))
+
+# Report the metals' density after both metal fills
+# This is a report, not a check: the density deck of the sign-off judges the
+# metals (Mn.j and Mn.k, 35% to 60% of the chip; MnFil.h and MnFil.k, 25% to
+# 75% of every 800 um window, here at a 400 um step).
+metal_layers = {
+    "Metal%d" % number: [kit_layers.get("Metal%d.%s" % (number, purpose)) for purpose in ("drawing", "filler", "slit")]
+    for number in range(1, 6)
+}
+chip_box = chip.bbox()
+for metal, (drawing, filler, slit) in metal_layers.items():
+    if drawing is None or filler is None or slit is None:
+        fail("%s lacks the %s layers" % (properties_path, metal))
+    store = pya.DeepShapeStore()
+    shapes = pya.Region(top.begin_shapes_rec(layout.layer(*drawing)), store)
+    shapes += pya.Region(top.begin_shapes_rec(layout.layer(*filler)), store)
+    shapes -= pya.Region(top.begin_shapes_rec(layout.layer(*slit)), store)
+    shapes.merge()
+    density = um2(shapes.area()) / chip_area
+    parts = []
+    x = chip_box.left
+    while True:
+        y = chip_box.bottom
+        while True:
+            box = pya.Box(x, y, min(x + um(800), chip_box.right), min(y + um(800), chip_box.top))
+            parts.append((um2((shapes & pya.Region(box)).area()) / um2(box.area()), box.left * dbu, box.bottom * dbu))
+            if box.top >= chip_box.top:
+                break
+            y += um(400)
+        if min(x + um(800), chip_box.right) >= chip_box.right:
+            break
+        x += um(400)
+    low = min(parts)
+    high = max(parts)
+    below = sum(1 for part in parts if part[0] < 0.25)
+    above = sum(1 for part in parts if part[0] > 0.75)
+    report("%s density %.2f%% of the chip (35%% to 60%%); windows %.2f%% at (%.0f, %.0f) to %.2f%%, %d of %d under 25%%, %d over 75%%" % (
+        metal, 100 * density, 100 * low[0], low[1], low[2], 100 * high[0], below, len(parts), above))
+
 if misses:
     fail(", ".join(misses))

@@ -119,7 +119,7 @@ KLAYOUT_RUN := taskset -c $(FLOW_CPUS) env PDK=ihp-sg13g2 PDK_ROOT=$(PDK_ROOT) \
 	KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
 
 $(FLOW_DIR)/stamps/final_gds.sha: FORCE $(FLOW_DIR)/final.odb
-	@$(STAMP) $@ flow/stream.sh flow/fill_density.py $(FLOW_DIR)/14_final.odb
+	@$(STAMP) $@ flow/stream.sh flow/metal_fill.py flow/fill_density.py $(FLOW_DIR)/14_final.odb
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/stamps/final_gds.sha
 	@echo "flow: stage gds"
