@@ -33,15 +33,19 @@ set tester_outputs [all_outputs]
 set_output_delay -clock ifc_clk -max 20.0 $tester_outputs
 set_output_delay -clock ifc_clk -min 0.0 $tester_outputs
 
-# Paths between the two clocks
+# Paths between the two clocks' registers
 # No scan chain mixes the domains (the interface domain's flops form a chain
-# of their own), so every path from one clock to the other ends on a
-# functional D pin, which scan_en at 1 deselects. Such paths keep the
-# functional mode's bound, one core period, and have no hold relation.
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ifc_clk]
-set_max_delay 7.407 -ignore_clock_latency -from [get_clocks ifc_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ifc_clk]
-set_false_path -hold -from [get_clocks ifc_clk] -to [get_clocks core_clk]
+# of their own), so every path from one clock's registers to the other's ends
+# on a functional D pin, which scan_en at 1 deselects. Such paths keep the
+# functional mode's bound, one core period, and have no hold relation. The
+# tester's ports are timed against ifc_clk and reach the core's chains, so
+# they stay out of this exception.
+set core_registers [all_registers -clock core_clk]
+set ifc_registers [all_registers -clock ifc_clk]
+set_max_delay 7.407 -ignore_clock_latency -from $core_registers -to $ifc_registers
+set_max_delay 7.407 -ignore_clock_latency -from $ifc_registers -to $core_registers
+set_false_path -hold -from $core_registers -to $ifc_registers
+set_false_path -hold -from $ifc_registers -to $core_registers
 
 # Asynchronous resets
 # With the synchronizers bypassed the reset pins reach the flops directly.

@@ -59,3 +59,14 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks not run
      - 1,281,841
      - :doc:`run04_open_channels`
+   * - 5
+     - flow of the commit that adds run 5
+     - GDS with seal ring and fill after an ECO on extracted parasitics; whole
+       ``signoff run``
+     - -1.620 (sign-off)
+     - -63.9 (sign-off)
+     - -0.043 (fast -0.043)
+     - 0
+     - router 0, antenna 0; decks: Metal2 to Metal4 density windows (see record)
+     - 1,290,015
+     - :doc:`run05_eco`

@@ -6,50 +6,57 @@ encoders, built as a chip of its own in IHP SG13G2. For every macroblock of a
 vectors and the advanced-intra prediction mode in a ten-byte record. The host
 streams the current macroblock and new reference strips over a 16-bit pixel
 port, and reads the records from an 8-bit result port. The core runs at
-135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 79,000
+135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die with seal ring and fill (run 4): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
+![Routed die with seal ring and fill (run 5): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
 
-The design is not signed off. Run 4 took it to a GDS with seal ring and
-fill: global route without overflow, detailed route and antenna repair with
-no violations left. Its extracted timing misses setup by 2.1 ns and hold by
-0.34 ns, and no whole `signoff` run has been made on it yet. The table below
-says what is measured, with the commit and run of each figure, and what is
-still open. `signoff/pending` lists every known miss.
+The design is not signed off. Run 5 took it to a GDS with seal ring and
+fill, after an ECO stage on extracted parasitics, and the whole `signoff run`
+was made on it in both modes at the three corners. LVS, equivalence, the RTL
+match, gate simulation, crossings, IR drop, power, the supply grid and the
+antenna check pass. Open: setup (-1.62 ns) and a little hold at the slow
+corner, clock skew and clock-pin slew where clock nets run round the SRAMs,
+slew and capacitance on some long nets, and metal density in the densest
+core windows. The table below says what is measured, with the commit and run
+of each figure, and what is still open. `signoff/pending` lists every known
+miss.
 
 ## Targets and results
 
+Run 5 is the flow of the commit that adds `runs/run05_eco.rst`; its sign-off
+figures come from the whole `signoff run` recorded in `runs/signoff.csv`.
+
 | target | specification | measured | commit, run | status |
 | --- | --- | --- | --- | --- |
-| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 4d0f977, bench `workload` | met on RTL |
-| record latency after its last reference word | at most 10,800 cycles | 3,046 | 4d0f977, bench `workload` | met on RTL |
-| testbench, 12 runs on the RTL | all pass | all pass | 4d0f977, `make function-ci` | met |
-| mutants caught | 26 of 30, 14 of 20 | 28 of 30, 18 of 20 | 4d0f977, `make function-ci` | met |
-| coverage, lines and branches | at least 90% | 99.87% lines, 99.10% branches | 7e28630, `signoff --only coverage` | met |
-| core clock setup after placement, slow corner with OCV | within 5% of the period (WNS at least -0.37 ns) | 0.000 ns after repair | 4d0f977, run 2 | met |
+| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 4d0f977, bench `workload`; again in run 5's sign-off | met on RTL |
+| record latency after its last reference word | at most 10,800 cycles | 3,046 | 4d0f977, bench `workload`; again in run 5's sign-off | met on RTL |
+| testbench, 12 runs on the RTL | all pass | all pass | run 5 sign-off, `bench` | met |
+| mutants caught | 26 of 30, 14 of 20 | 90% and 90% | run 5 sign-off, `mutants` | met |
+| coverage, lines and branches | at least 90% | 99.88% lines, 99.12% branches | run 5 sign-off, `coverage` | met |
+| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 5 sign-off | met |
 | starting utilization | 52% | 52.06% | e6d451b, run 1 | met |
 | die, fixed at RTL freeze (4d0f977) | square, larger of core- and pad-limited | 2,487 um, core-limited (pad-limited 1,760 um) | run 4, `doc/plan.rst` Pads and die | met |
 | pads | 49: 35 signal, 14 supply, sides per plan | 49 | e6d451b, floorplan check | met |
-| SRAM area | at least 637,000 um2 | 637,731 um2 | e6d451b, run 1 | met |
-| global route overflow | none | 0 (3,780 in run 3) | run 4 | met |
-| detailed route and antennas | no violation | 0 router violations, 0 antenna nets after 469 diodes | run 4 | met in the flow, not signed off |
-| core clock setup, final, slow corner | WNS at least 0 | -2.100 ns, TNS -101.1 ns, extracted | run 4 | open |
-| hold, final, slow and fast corners | WNS at least 0 | -0.340 ns and -0.151 ns, extracted | run 4 | open |
-| clock insertion from each pad, slow corner | at most 3.5 ns | core 3.141 ns, interface 1.815 ns, after the tree, placement parasitics | run 4 | met before routing |
-| clock skew per domain, flops and SRAM pins, slow corner | at most 0.6 ns | core 0.600 ns, interface 0.596 ns, after the tree, placement parasitics | run 4 | met before routing, not on the final database |
-| hold buffers | under 8% of cell area | 326 buffers, 0.42% | run 4, final stage report | met |
-| scan chains | eight, ifc domain alone, shift simulation passes | eight chains of 325 to 1,251 flops, 55 passed, 0 failed on the stitched placed netlist | run 3, `checks/scan_shift.py` | met before routing |
-| no unknown control output after reset (four-state) | none | 16 passed, 0 failed on RTL and synthesized netlist | a0cbd9a, `checks/xprop_reset.py` | met |
-| static IR drop per rail | at most 3% | not run | | open |
-| density after fill | Activ 35% to 55%, GatPoly at least 15% | Activ 41.63%, GatPoly 16.94% (fill script's own measure) | run 4 | not signed off |
-| DRC, LVS, whole sign-off run | clean | not run on run 4 | | open |
-
-Open after run 4: setup and hold on extracted parasitics (an ECO stage on
-the routed database is next), the own clock report, scan shift and hold
-share on the final outputs, and a whole `signoff run` in both modes with
-`runs/signoff.csv`. The SRAM pins carry no antenna diodes of their own, and
-the kit's stricter antenna check was not run.
+| SRAM area | at least 637,000 um2 | 637,731 um2 | run 5 sign-off, `macro_area_um2` | met |
+| logic cells | at most 66,000 | 58,736 | run 5 sign-off, `logic_cells` | met |
+| global route overflow | none | 0 | run 5 | met |
+| detailed route and antennas | no violation | 0 router violations; `antenna` passes; 1,034 diodes at the SRAM pins, which the kit's LEF gives no antenna values | run 5 sign-off | met |
+| antennas at the SRAMs, kit deck counting a diode only where it already joins the gate | ratio at most 200 | two gates at 202.1, none other | run 5, KLayout on the final GDS | open (weakness) |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 5, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
+| core clock setup, final, slow corner | WNS at least 0 | -1.620 ns, 170 endpoints, -63.9 ns in all | run 5 sign-off | open |
+| hold, every mode and corner | WNS at least 0 | -0.043 ns slow and fast in both modes, at most 3 endpoints (worst: a read register's scan input at slow, an SRAM address at fast) | run 5 sign-off | open |
+| clock insertion from each pad, slow corner | at most 3.5 ns | core 3.907 ns, interface 1.348 ns, extracted | run 5, `checks/clock_report.py` | open (core) |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 1.500 ns slow, 1.006 typical, 0.717 fast; interface 0.232 ns | run 5, `checks/clock_report.py` | open (core) |
+| clock-pin slew at typical | at most 150 ps | 314 ps on 66 of 9,153 pins | run 5 sign-off, `clocks` | open |
+| hold buffers | under 8% of cell area | 348 buffers, 0.44%; the cross-check with the repair logs fails | run 5, `checks/hold_share.py` | share met, check open |
+| scan chains | eight, ifc domain alone, shift simulation passes | eight chains of 325 to 1,265 flops, 55 passed, 0 failed on the final netlist | run 5, `checks/scan_shift.py` | met |
+| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 5, `checks/xprop_reset.py` | met |
+| static IR drop per rail | at most 3% | 1.10% (13.2 mV) | run 5 sign-off, `ir` | met |
+| power at the workload | reported | 136.6 mW at typical | run 5 sign-off, `power` | reported |
+| LVS | clean | pass | run 5 sign-off, `lvs` | met |
+| DRC | clean | metal density windows under 25% in the densest core window (Metal2 to Metal4); no other rule | run 5 sign-off, `drc` | open |
+| density after fill | Activ 35% to 55%, GatPoly at least 15% | Activ 41.66%, GatPoly 16.90% | run 5, fill script's own measure; sign-off `drc` | met |
 
 ## Using the repository
 
@@ -66,7 +73,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   clock trees, `make groute` the global route, and `make route` and
   `make gds` the later stages.
 - `make views` writes the hand-off views (abstract LEF, SPEF, Liberty per
-  corner, SDC) from the final database.
+  corner, SDC) from the final database (run 5: two minutes).
 - `make signoff` rebuilds everything to GDS and the views, and runs `signoff`
   and the own checks below. It takes hours, so it is not part of CI.
 
@@ -83,6 +90,7 @@ failure. A missing input fails.
 | `python3 checks/xprop_reset.py` | a four-state Icarus simulation of the RTL and the synthesized netlist in which `pix_ready`, `res_valid`, `irq` and valid `res_data` are never X or Z after reset |
 | `python3 checks/clock_report.py` | clock insertion and skew per domain and per SRAM at three corners from extracted parasitics; writes the hand-off clock report |
 | `openroad -no_init -exit -python checks/hold_share.py` | the hold buffers' share of the cell area, against 8% |
+| `openroad -no_init -exit -python checks/signal_layers.py` | no routed wire or via of a signal or clock net above Metal5; lists the ports' pin layers. It stands in for `signoff`'s `top_layer` item, which also counts the ports on their bond pads |
 | `openroad -no_init -exit -python checks/floorplan_check.py` | die, utilization, pads by side, SRAM order, orientation, channels and pin edges, keep-outs, corridor, read registers, result-side interface registers, scan flops and routing layers |
 
 The design is one flat level, so flat timing across a hierarchy does not
