@@ -150,10 +150,26 @@ RTL match, gate simulation, crossings, IR drop (1.10%, limit 3%), power
   A trial that removed the channel-middle blockages before the tree, so that
   the legaliser could keep these buffers in the channel, built the same tree:
   again 93 such nets, and the same insertion and skew (3.141 ns, 0.601 ns
-  at slow with placement parasitics). The likely cause, not verified, is
-  that the tree builder puts a branch point inside the SRAM's outline and
-  the legaliser moves the buffer out at the nearer edge. The trial was
-  stopped after the tree and is not in the flow.
+  at slow with placement parasitics). It was stopped after the tree.
+
+  The clock report of the final database shows where the core skew comes
+  from: of 8,828 flops, only the 128 read registers of ``u_win0`` and
+  ``u_win1`` are clocked later than 3.2 ns at slow (up to 3.907 ns); the
+  others arrive by 3.0 ns. Both read clock gates stand in the channel below
+  ``u_win0`` (``u_icg`` of ``u_win0`` at 856, 1,561 um), but the root buffer
+  of each gate's subtree stands north of that SRAM (856, 1,709 um): the gate's
+  output net has 1,024 um of wire and its clock input, from a tap east of
+  the column, 1,052 um. The tree step attaches each gate to a tap by
+  placement estimates, which do not see these detours.
+
+  A second trial kept the channel middles open and moved every tree buffer
+  whose loads lay mostly across an SRAM to its loads' centre, leaves first
+  (148 buffers in two passes): the clock nets with a load across an SRAM
+  fell from 111 to 34, the ``u_win1`` read registers came back under 3.0 ns,
+  but the root buffer of ``u_win0``'s gate stayed north of the SRAM, and the
+  core skew read 1.531 ns and insertion 3.922 ns at slow after detailed
+  route (extracted, ``checks/clock_report.py``). It was stopped there and is
+  not in the flow.
 - ``top_layer``: the 35 nets are the signal ports, whose pins the pad ring
   puts on their bond pads on TopMetal2. No signal or clock wire lies above
   Metal5 (``checks/signal_layers.py``: 78,241 routed nets, none above).
