@@ -15,10 +15,12 @@ The design is not signed off. Run 5 took it to a GDS with seal ring and
 fill, after an ECO stage on extracted parasitics, and the whole `signoff run`
 was made on it in both modes at the three corners. LVS, equivalence, the RTL
 match, gate simulation, crossings, IR drop, power, the supply grid and the
-antenna check pass. Open: setup (-1.62 ns) and a little hold at the slow
-corner, clock skew and clock-pin slew where clock nets run round the SRAMs,
-slew and capacitance on some long nets, and metal density in the densest
-core windows. The table below says what is measured, with the commit and run
+antenna check pass. Open: setup (-1.62 ns at the slow corner) and up to
+0.043 ns of hold at the slow and fast corners; core clock skew (1.5 ns) and
+clock-pin slew, set by the window read registers' gated clocks, which cross
+an SRAM; slew and capacitance on some long nets; metal density in the
+densest core windows; and the `top_layer` item, which counts the ports on
+their bond pads (a `tool:` row; the own check of the routed wires passes). The table below says what is measured, with the commit and run
 of each figure, and what is still open. `signoff/pending` lists every known
 miss.
 
