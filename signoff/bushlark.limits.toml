@@ -101,3 +101,8 @@ max = 10800
 [[goal]]
 figure = "macro_area_um2"
 min = 637000
+
+# Die fixed at RTL freeze: 2,487 um square, core-limited at 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 6185170
