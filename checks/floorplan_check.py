@@ -70,17 +70,19 @@ die = block.getDieArea()
 core = block.getCoreArea()
 instances = {inst.getName(): inst for inst in block.getInsts()}
 
-# Square die of the derived size
+# Square die of the fixed size, no smaller than the netlist needs
 width, height = microns(die.dx()), microns(die.dy())
 check("die square", width == height, "%.3f x %.3f um" % (width, height))
+fixed = float(settings["BUSHLARK_DIE"])
 derived = math.ceil(max(float(die_report["core_limited_die_um"][0]), float(die_report["pad_limited_die_um"][0])))
-check("die size", abs(width - derived) < 0.001, "%.0f um, derived %.0f um (limited by %s)" % (width, derived, die_report["limited_by"][0]))
+check("die size", abs(width - fixed) < 0.001 and derived <= fixed,
+      "%.0f um, fixed %.0f um, derived %.0f um (limited by %s)" % (width, fixed, derived, die_report["limited_by"][0]))
 
-# Starting utilization
+# Starting utilization, at most the target
 target = float(settings["BUSHLARK_UTILIZATION"])
 area = float(die_report["cell_area_um2"][0]) + float(die_report["sram_area_um2"][0])
 utilization = area / (microns(core.dx()) * microns(core.dy()))
-check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
+check("utilization", utilization <= target + UTILIZATION_TOLERANCE,
       "%.4f at the start, target %.2f within %.3f" % (utilization, target, UTILIZATION_TOLERANCE))
 
 # Pads by kind and side

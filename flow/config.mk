@@ -43,6 +43,8 @@ export DONT_BUFFER_PORTS = 1
 export SKIP_REPORT_METRICS = 1
 
 # Floorplan
+# The die is fixed at RTL freeze, 2,487 um square.
+export BUSHLARK_DIE = 2487
 export BUSHLARK_UTILIZATION = 0.52
 export BUSHLARK_PAD_PITCH = 80
 export BUSHLARK_PAD_LENGTH = 180

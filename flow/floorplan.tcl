@@ -1,4 +1,4 @@
-# Die and core from the synthesized area
+# Die and core
 
 source flow/common.tcl
 read_stage_input
@@ -41,8 +41,14 @@ set busiest_side 14
 set pad_limited_ring [expr {$busiest_side * $::env(BUSHLARK_PAD_PITCH) + 2 * $::env(BUSHLARK_PAD_LENGTH)}]
 set pad_limited_die [expr {$pad_limited_ring + 2 * ($::env(BUSHLARK_BONDPAD) + $::env(BUSHLARK_SEALRING))}]
 
-# Take the larger, rounded up to a whole micrometre
-set die [expr {int(ceil(max($core_limited_die, $pad_limited_die)))}]
+# Take the die fixed at RTL freeze
+# The derivation stays as a report, and the stage stops when the netlist
+# would need a larger die than the fixed one.
+set derived_die [expr {int(ceil(max($core_limited_die, $pad_limited_die)))}]
+set die $::env(BUSHLARK_DIE)
+if {$derived_die > $die} {
+    error "floorplan: the netlist needs a die of $derived_die um, larger than the fixed $die um"
+}
 set core_low [expr {$ring_depth + $margin}]
 set core_high [expr {$die - $core_low}]
 set core_side [expr {$core_high - $core_low}]
@@ -64,6 +70,7 @@ set lines [list \
     "core_limited_die_um [format %.1f $core_limited_die]" \
     "pad_limited_die_um [format %.1f $pad_limited_die]" \
     "limited_by $limited_by" \
+    "derived_die_um $derived_die" \
     "die_um $die" \
     "core_um [list $core_low $core_low $core_high $core_high]" \
     "start_utilization [format %.4f $start_utilization]"]
