@@ -5,11 +5,12 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks
+.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff
 
 all: ci
 
 include flow/flow.mk
+include flow/handoff.mk
 
 # Function checks
 bench:

@@ -36,19 +36,28 @@ read_db $::env(CLOCK_DB)
 puts "clock: read $::env(CLOCK_DB) at the $corner corner"
 
 # Read the functional constraints with propagated clocks
+# Drop the flow's setting so that case analysis holds test_mode and scan_en at
+# 0, as sign-off reads them.
+unset -nocomplain ::env(BUSHLARK_FLOW_SDC)
 set ::clock_tree_built 1
 read_sdc $::env(CLOCK_SDC)
 source $kit/setRC.tcl
 
 # Annotate the parasitics
+# A database without the final stage's SPEF files is extracted here at
+# nominal RC and scaled by this corner's factor, as flow/extract.tcl does.
 set parasitics $::env(CLOCK_PARASITICS)
 if {$parasitics == "extract"} {
-    # Time from the SPEF that extraction writes, as the final stage does
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $kit/IHP_rcx_patterns.rules
+    set factor [dict get {slow 1.12 typical 1.0 fast 0.88} $corner]
+    if {$factor != 1.0} {
+        adjust_rc -res_factor $factor -cc_factor $factor -gndc_factor $factor
+    }
     set spef $::env(CLOCK_WORK)/$corner.spef
     write_spef $spef
     read_spef $spef
+    puts "clock: extracted at RC x$factor into $spef"
 } elseif {$parasitics == "placement"} {
     estimate_parasitics -placement
 } else {
@@ -87,7 +96,7 @@ proc clock_drivers {pin} {
     return $drivers
 }
 
-# Write each sink's late rising arrival
+# Write each sink's early and late rising arrivals
 set out [open $::env(CLOCK_OUT) w]
 foreach clock {core_clk ifc_clk} {
     set pad [get_pins -of_objects [get_nets $clock] -filter "direction == input"]
@@ -103,18 +112,34 @@ foreach clock {core_clk ifc_clk} {
             continue
         }
         set net [get_full_name [get_nets -of_objects $pin]]
-        puts $out "flop $clock [get_full_name $pin] [get_property $pin arrival_max_rise] [net_loads $net]"
+        puts $out "flop $clock [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [net_loads $net]"
     }
 }
+
+# Write each SRAM clock pin and the registers it exchanges data with
+# The registers are those that drive its address, data and enables, and
+# those that capture its read data.
 foreach sram $srams {
     foreach cell [get_cells -quiet -hierarchical -filter "ref_name == $sram"] {
-        set pin [get_pins [get_full_name $cell]/A_CLK]
+        set name [get_full_name $cell]
+        set pin [get_pins $name/A_CLK]
         set net [get_full_name [get_nets -of_objects $pin]]
         set clocks [join [lmap clock [get_property $pin clocks] {get_name $clock}] ,]
         if {$clocks == ""} {
             set clocks none
         }
-        puts $out "sram $clocks [get_full_name $pin] [get_property $pin arrival_max_rise] [net_loads $net]"
+        puts $out "sram $clocks [get_full_name $pin] [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [net_loads $net]"
+        set inputs [get_pins "$name/A_ADDR* $name/A_DIN* $name/A_MEN $name/A_REN $name/A_WEN"]
+        set linked {}
+        foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+            lappend linked [get_full_name [get_cells -of_objects $start]]
+        }
+        foreach end [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -flat] {
+            lappend linked [get_full_name [get_cells -of_objects $end]]
+        }
+        foreach register [lsort -unique $linked] {
+            puts $out "link [get_full_name $pin] $register"
+        }
     }
 }
 close $out

@@ -1,9 +1,8 @@
 #!/usr/bin/env python3
-# Clock insertion and skew by domain
+# Clock insertion and skew by domain and SRAM
 
 import argparse
 import os
-import re
 import statistics
 import subprocess
 import sys
@@ -15,24 +14,34 @@ DOMAINS = ["core_clk", "ifc_clk"]
 INSERTION_LIMIT_NS = 3.5
 SKEW_LIMIT_NS = 0.6
 SRAM_COUNT = 8
+# The final stage's SPEF for each corner: maximum RC at slow, nominal at typical, minimum at fast
+SPEF_SUFFIX = {"slow": "_slow.spef", "typical": "_nominal.spef", "fast": "_fast.spef"}
 # The kit's fanout limit is 8, so a net that clocks more sinks than this has no tree above it
 TREE_FANOUT_LIMIT = 32
 # Pin the tools to the cores in CHECK_CPUS, for example 8,9, when it is set
 PINNING = ["taskset", "-c", os.environ["CHECK_CPUS"]] if os.environ.get("CHECK_CPUS") else []
 
-results = []
+# A missed limit exits with 1, a measurement that could not be made with 2,
+# so that the hand-off can keep a complete report of a design that misses.
+checked = []
+limit_failures = []
+measure_failures = []
 
 
-def check(name, good, detail):
-    results.append(bool(good))
+def check(name, good, detail, limit=False):
+    checked.append(name)
+    if not good:
+        (limit_failures if limit else measure_failures).append(name)
     print("%s %s: %s" % ("pass" if good else "FAIL", name, detail), flush=True)
+    return good
 
 
 def finish():
-    passed = results.count(True)
-    failed = results.count(False)
-    print("%d passed, %d failed" % (passed, failed))
-    sys.exit(1 if failed or not results else 0)
+    failed = len(limit_failures) + len(measure_failures)
+    print("%d passed, %d failed" % (len(checked) - failed, failed))
+    if measure_failures or not checked:
+        sys.exit(2)
+    sys.exit(1 if limit_failures else 0)
 
 
 def run_corner(corner):
@@ -41,7 +50,7 @@ def run_corner(corner):
     if os.path.exists(arrivals):
         os.remove(arrivals)
     environment = dict(os.environ, CLOCK_DB=args.db, CLOCK_SDC=args.sdc, CLOCK_CORNER=corner,
-                       CLOCK_PARASITICS=args.parasitics, CLOCK_WORK=args.work, CLOCK_OUT=arrivals)
+                       CLOCK_PARASITICS=parasitics[corner], CLOCK_WORK=args.work, CLOCK_OUT=arrivals)
     command = PINNING + ["openroad", "-no_init", "-exit", "-threads", "2", os.path.join(CHECKS, "clock_corner.tcl")]
     started = time.time()
     try:
@@ -54,8 +63,7 @@ def run_corner(corner):
             done.returncode, errors[0] if errors else "no arrivals", log_path)
     except subprocess.TimeoutExpired:
         good, detail = False, "timed out after %d s" % args.timeout
-    check("%s session" % corner, good, detail)
-    if not good:
+    if not check("%s session" % corner, good, detail):
         return None, None
 
     # Keep the list of drivers that have no parasitics
@@ -68,14 +76,13 @@ def run_corner(corner):
             reported = reported or listing
         elif listing and line.startswith(" "):
             unannotated.add(line.strip())
-    if not reported:
-        check("%s parasitics report" % corner, False, "no annotation report in %s" % log_path)
+    if not check("%s parasitics report" % corner, reported, "annotation report in %s" % log_path):
         return None, None
     return arrivals, unannotated
 
 
 def read_arrivals(path):
-    pads, flops, srams, bad = {}, {domain: [] for domain in DOMAINS}, [], []
+    pads, flops, srams, links, bad = {}, {domain: {} for domain in DOMAINS}, [], {}, []
     drivers = {domain: [] for domain in DOMAINS}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
@@ -84,34 +91,62 @@ def read_arrivals(path):
                 drivers[fields[1]].append(fields[2])
             elif fields[0] == "pad" and len(fields) == 4:
                 pads[fields[1]] = (fields[2], int(fields[3]))
-            elif fields[0] == "flop" and len(fields) == 5:
-                flops[fields[1]].append((fields[2], float(fields[3]), int(fields[4])))
-            elif fields[0] == "sram" and len(fields) == 5:
-                srams.append((fields[1], fields[2], float(fields[3]), int(fields[4])))
+            elif fields[0] == "flop" and len(fields) == 6:
+                flops[fields[1]][fields[2].rsplit("/", 1)[0]] = (float(fields[3]), float(fields[4]), int(fields[5]))
+            elif fields[0] == "sram" and len(fields) == 6:
+                srams.append((fields[1], fields[2], float(fields[3]), float(fields[4]), int(fields[5])))
+            elif fields[0] == "link" and len(fields) == 3:
+                links.setdefault(fields[1], []).append(fields[2])
             else:
                 bad.append(number)
         except (IndexError, KeyError, ValueError):
             bad.append(number)
-    return pads, flops, srams, drivers, bad
+    return pads, flops, srams, links, drivers, bad
+
+
+def verdict(insertion, skew):
+    misses = []
+    if insertion > INSERTION_LIMIT_NS:
+        misses.append("insertion")
+    if skew > SKEW_LIMIT_NS:
+        misses.append("skew")
+    return "over in " + " and ".join(misses) if misses else "within"
 
 
 parser = argparse.ArgumentParser(description="Clock insertion and skew from each clock pad at every corner")
 parser.add_argument("--db", default="build/flow/14_final.odb")
 parser.add_argument("--sdc", default="constraints/bushlark_func.sdc")
-parser.add_argument("--parasitics", default="extract", help="extract, placement, or a SPEF file")
-parser.add_argument("--corners", nargs="+", default=CORNERS)
+parser.add_argument("--parasitics", default="spef", choices=["spef", "extract", "placement"],
+                    help="spef reads each corner's SPEF, extract extracts in each session")
+parser.add_argument("--spef-prefix", help="PREFIX_slow.spef, PREFIX_nominal.spef and PREFIX_fast.spef; "
+                    "default: final beside the database")
+parser.add_argument("--spef", nargs="*", default=[], metavar="CORNER=FILE", help="one corner's SPEF file")
+parser.add_argument("--corners", nargs="+", default=CORNERS, choices=CORNERS)
 parser.add_argument("--out", default="build/checks/clock_report.txt")
 parser.add_argument("--work", default="build/checks/clock_report")
 parser.add_argument("--timeout", type=int, default=2400)
 args = parser.parse_args()
 
-print("clock report: %s, parasitics %s, corners %s" % (args.db, args.parasitics, " ".join(args.corners)), flush=True)
-for path in [args.db, args.sdc] + ([] if args.parasitics in ("extract", "placement") else [args.parasitics]):
-    if not os.path.isfile(path):
-        check("inputs", False, "no file %s" % path)
-        finish()
+# Choose each corner's parasitics
+parasitics = {corner: args.parasitics for corner in args.corners}
+if args.parasitics == "spef":
+    prefix = args.spef_prefix or os.path.join(os.path.dirname(args.db), "final")
+    parasitics = {corner: prefix + SPEF_SUFFIX[corner] for corner in args.corners}
+    for entry in args.spef:
+        corner, _, path = entry.partition("=")
+        if corner not in CORNERS or not path:
+            print("clock report: --spef takes CORNER=FILE with a corner of %s, not %s" % (", ".join(CORNERS), entry))
+            sys.exit(2)
+        parasitics[corner] = path
+
+print("clock report: %s at %s" % (args.db, ", ".join("%s from %s" % item for item in parasitics.items())), flush=True)
+inputs = [args.db, args.sdc] + ([path for path in parasitics.values()] if args.parasitics == "spef" else [])
+missing = [path for path in inputs if not os.path.isfile(path)]
+if not check("inputs", not missing, "no file %s" % " ".join(missing) if missing else "%d files" % len(inputs)):
+    finish()
 os.makedirs(args.work, exist_ok=True)
-table = []
+domain_rows = []
+sram_rows = []
 
 for corner in args.corners:
     # Time the clock network at this corner
@@ -119,13 +154,11 @@ for corner in args.corners:
     arrivals, unannotated = run_corner(corner)
     if arrivals is None:
         continue
-    pads, flops, srams, drivers, bad = read_arrivals(arrivals)
+    pads, flops, srams, links, drivers, bad = read_arrivals(arrivals)
     check("%s arrivals read" % corner, not bad and set(pads) == set(DOMAINS),
           "unparsed lines %s" % bad[:5] if bad else "pads %s" % " ".join(sorted(pads)))
     check("%s sinks found" % corner, all(flops[d] for d in DOMAINS) and len(srams) == SRAM_COUNT,
           ", ".join("%d flops on %s" % (len(flops[d]), d) for d in DOMAINS) + ", %d SRAM clock pins" % len(srams))
-    table.append("%s corner" % corner)
-    table.append("  %-10s %6s %9s %9s %9s %9s" % ("domain", "sinks", "min ns", "max ns", "mean ns", "skew ns"))
 
     for domain in DOMAINS:
         if domain not in pads or not flops[domain]:
@@ -133,8 +166,8 @@ for corner in args.corners:
 
         # Judge the tree by the loads of the nets that reach the sinks
         pad_net, pad_loads = pads[domain]
-        leaf_loads = max([loads for _, _, loads in flops[domain]] +
-                         [loads for clock, _, _, loads in srams if clock == domain])
+        leaf_loads = max([loads for _, _, loads in flops[domain].values()] +
+                         [loads for clock, _, _, _, loads in srams if clock == domain])
         check("%s %s tree built" % (corner, domain), pad_loads <= TREE_FANOUT_LIMIT and leaf_loads <= TREE_FANOUT_LIMIT,
               "pad net %s has %d loads, largest sink net %d" % (pad_net, pad_loads, leaf_loads))
 
@@ -145,33 +178,67 @@ for corner in args.corners:
                                                            ", first driven by %s" % bare[0] if bare else ""))
 
         # Measure insertion and skew over flops and SRAM clock pins
-        flop_times = [arrival for _, arrival, _ in flops[domain]]
-        sram_times = [arrival for clock, _, arrival, _ in srams if clock == domain]
-        times = flop_times + sram_times
-        low, high, mean = min(times), max(times), statistics.mean(times)
-        check("%s %s insertion" % (corner, domain), high <= INSERTION_LIMIT_NS,
-              "max %.3f ns, limit %.1f ns" % (high, INSERTION_LIMIT_NS))
-        check("%s %s skew" % (corner, domain), high - low <= SKEW_LIMIT_NS,
+        sinks = [(early, late) for early, late, _ in flops[domain].values()]
+        sram_count = 0
+        for clock, _, early, late, _ in srams:
+            if clock == domain:
+                sinks.append((early, late))
+                sram_count += 1
+        earliest = min(early for early, _ in sinks)
+        latest = max(late for _, late in sinks)
+        skew = latest - min(late for _, late in sinks)
+        check("%s %s insertion" % (corner, domain), latest <= INSERTION_LIMIT_NS,
+              "latest %.3f ns, earliest %.3f ns, limit %.1f ns" % (latest, earliest, INSERTION_LIMIT_NS), limit=True)
+        check("%s %s skew" % (corner, domain), skew <= SKEW_LIMIT_NS,
               "%.3f ns over %d flops and %d SRAM pins, limit %.1f ns" % (
-                  high - low, len(flop_times), len(sram_times), SKEW_LIMIT_NS))
-        table.append("  %-10s %6d %9.3f %9.3f %9.3f %9.3f" % (domain, len(times), low, high, mean, high - low))
+                  skew, len(sinks) - sram_count, sram_count, SKEW_LIMIT_NS), limit=True)
+        domain_rows.append((corner, domain, len(sinks), earliest, latest,
+                            statistics.mean(late for _, late in sinks), skew, verdict(latest, skew)))
 
-    # Compare each SRAM with the flops of its domain
-    table.append("  %-28s %-10s %12s %12s" % ("SRAM clock pin", "domain", "insertion ns", "offset ns"))
-    for clock, pin, arrival, _ in sorted(srams, key=lambda sram: sram[1]):
-        domain_flops = [flop_time for _, flop_time, _ in flops.get(clock, [])]
-        offset = arrival - statistics.mean(domain_flops) if domain_flops else float("nan")
-        table.append("  %-28s %-10s %12.3f %12.3f" % (pin, clock, arrival, offset))
-        check("%s %s domain" % (corner, pin), clock == "core_clk", "clocked by %s" % clock)
-    table.append("")
+    # Measure each SRAM against the registers it exchanges data with
+    for clock, pin, early, late, _ in sorted(srams, key=lambda sram: sram[1]):
+        check("%s %s domain" % (corner, pin), clock == "core_clk", "clocked by %s" % clock, limit=True)
+        partners = [flops[clock][name] for name in links.get(pin, []) if name in flops.get(clock, {})]
+        if not check("%s %s registers" % (corner, pin), partners, "%d registers exchange data with it" % len(partners)):
+            continue
+        times = [late] + [partner_late for _, partner_late, _ in partners]
+        skew = max(times) - min(times)
+        check("%s %s insertion" % (corner, pin), late <= INSERTION_LIMIT_NS,
+              "latest %.3f ns, earliest %.3f ns" % (late, early), limit=True)
+        check("%s %s skew" % (corner, pin), skew <= SKEW_LIMIT_NS,
+              "%.3f ns with its %d registers" % (skew, len(partners)), limit=True)
+        sram_rows.append((corner, pin.split("/")[0], clock, len(partners), early, late, skew, verdict(late, skew)))
 
 # Write the hand-off table
-if table:
+if domain_rows or sram_rows:
+    lines = [
+        "# Generated by checks/clock_report.py from %s" % args.db,
+        "Clock insertion and skew of bushlark, functional mode with propagated clocks",
+        "",
+        "Parasitics: %s." % ", ".join("%s corner %s" % (corner, os.path.basename(path) if args.parasitics == "spef" else path)
+                                      for corner, path in parasitics.items()),
+        "Insertion counts from the clock pad's input to a register's or SRAM's clock pin, rising edge.",
+        "Earliest is the least early arrival (derate 0.95), latest the greatest late arrival (derate 1.05).",
+        "Skew is the spread of the late arrivals. Limits: insertion %.1f ns, skew %.1f ns." % (
+            INSERTION_LIMIT_NS, SKEW_LIMIT_NS),
+        "",
+        "Domains, over every flop and SRAM clock pin of the clock",
+        "%-8s %-9s %6s %12s %10s %8s %8s  %s" % ("corner", "domain", "sinks", "earliest ns", "latest ns",
+                                                 "mean ns", "skew ns", "against the limits"),
+    ]
+    for row in domain_rows:
+        lines.append("%-8s %-9s %6d %12.3f %10.3f %8.3f %8.3f  %s" % row)
+    lines += [
+        "",
+        "SRAMs, each clock pin with the registers that drive its inputs or capture its read data",
+        "%-8s %-22s %-9s %9s %12s %10s %8s  %s" % ("corner", "SRAM", "domain", "registers", "earliest ns",
+                                                  "latest ns", "skew ns", "against the limits"),
+    ]
+    for row in sram_rows:
+        lines.append("%-8s %-22s %-9s %9d %12.3f %10.3f %8.3f  %s" % row)
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as out:
-        out.write("Clock insertion from each clock pad, late rising arrivals with the SDC's derates\n")
-        out.write("Database %s, parasitics %s\n\n" % (args.db, args.parasitics))
-        out.write("\n".join(table))
+        out.write("\n".join(lines) + "\n")
     print("clock report: wrote %s" % args.out)
-    print("\n".join(table))
+    print("\n".join(lines[1:]))
 finish()

@@ -1,54 +1,354 @@
-Bushlark-MVE integration notes
+Bushlark-MVE integration guide
 ==============================
 
-Bushlark-MVE is a packaged die with 49 pads that sits beside the host encoder
-on the board. This page tells you how to connect it, bring it up and program
-it. The pins, packets and records are specified in the interface page.
+Bushlark-MVE is a die with 49 pads that sits beside the host encoder on the
+board. The host streams macroblocks and reference strips into its pixel port
+and reads one ten-byte record per macroblock from its result port. This guide
+tells you how to bond, supply, clock, reset and test the die, and what timing
+it was signed off against. The packets, records and registers are specified
+in the Bushlark-MVE interface page.
 
-Board connections
------------------
+Pads
+----
+
+The die is 2,487 um square, with a seal ring and metal fill. Each pad cell
+has a 70 um square bond pad (``bondpad_70x70``, on TopMetal2) on its outer
+side, whose centre lies 105 um from the die edge. Inputs use
+``sg13g2_IOPadIn`` and the 11 outputs ``sg13g2_IOPadOut16mA``. There are 35
+signal pads and 14 supply pads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - side
+     - pads
+     - bond pad pitch
+     - from the first pad to the last
+   * - west
+     - 14
+     - 128 um
+     - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``pix_ready``, ``pix_valid``, ``pix_data[0]`` to ``pix_data[7]``
+   * - north
+     - 14
+     - 128 um
+     - ``pix_data[8]`` to ``pix_data[15]``, ``ifc_clk``, ``ifc_rst_n``, ``IOVDD``, ``IOVSS``, ``VDD``, ``VSS``
+   * - east
+     - 14
+     - 128 um
+     - ``IOVDD``, ``IOVSS``, ``res_ready``, ``res_valid``, ``res_data[0]`` to ``res_data[3]``, ``VDD``, ``VSS``, ``res_data[4]`` to ``res_data[7]``
+   * - south
+     - 7
+     - 240 um
+     - ``test_mode``, ``scan_en``, ``VDD``, ``core_clk``, ``VSS``, ``core_rst_n``, ``irq``
+
+The pads of the west and east sides are listed from south to north, those of
+the north and south sides from west to east. ``runs/padlist.txt`` gives every
+pad with its instance, pad cell, signal, direction and bond pad centre in
+micrometres from the die's lower left corner. ``make handoff`` writes the
+same list from the final database.
+
+Supplies
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - supply
+     - pads
+     - nominal
+     - range signed off
+   * - ``VDD``, ``VSS``
+     - one pair on every side, 4 pairs
+     - 1.2 V
+     - 1.08 V to 1.32 V
+   * - ``IOVDD``, ``IOVSS``
+     - one pair on the west, north and east sides, 3 pairs
+     - 3.3 V
+     - 3.0 V to 3.6 V
+
+Connect every supply pad. The core ring on TopMetal1 and TopMetal2 is fed
+from all four core pairs, and the static IR drop below was computed with the
+current entering at all four. The pad ring's supply rails run through the
+corner cells, so the south side's signal pads take their I/O supply from
+the pairs on the other sides.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - frequency
+     - source
+     - setup uncertainty
+   * - ``core_clk``
+     - 135 MHz (7.407 ns)
+     - the host's PLL, five times the sample clock
+     - 0.222 ns
+   * - ``ifc_clk``
+     - 27 MHz (37.037 ns)
+     - the board buffer that also clocks the host's port logic
+     - 1.111 ns
+
+The two clocks are asynchronous inside the chip, so no phase relation
+between them is needed. Hold uncertainty is 0.05 ns on both. The setup
+uncertainty covers the clock source's jitter, so a source with more
+period jitter than that eats into the chip's setup margin.
+
+Every port is timed against ``ifc_clk`` at the chip's own pad. Drive the
+chip and the host from outputs of one buffer with matched traces, because
+any skew between their clocks comes out of the port budgets below. Both clock
+inputs, like every other input, were timed with the edge of the kit's
+``sg13g2_buf_4`` cell. A slower edge on the board adds delay in the input
+pad that the budgets do not contain.
+
+In scan shift both clock pads take 20 MHz from one tester source, in phase.
+
+Resets
+------
+
+Both reset pins are active low and assert asynchronously. Either pin resets
+the whole chip: both clock domains, both FIFOs and every macroblock in flight.
+Each domain has its own synchronizer, which releases it on its own clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - domain
+     - synchronizer
+     - leaves reset
+     - then
+   * - core (``core_clk``)
+     - ``u_core_rst``
+     - two ``core_clk`` edges after the later of the two pins rises
+     - sees the interface domain's release through a ``sync_cell``
+   * - interface (``ifc_clk``)
+     - ``u_ifc_rst``
+     - two ``ifc_clk`` edges after the later of the two pins rises
+     - sees the core domain's release through a ``sync_cell``
+
+Until both domains have left reset, ``pix_ready``, ``res_valid`` and
+``irq`` stay 0. Both clocks must therefore run while the pins rise. Hold a
+pin low for at least 300 ns (eight ``ifc_clk`` cycles), as the testbench does
+in its reset tests.
+Neither pin needs a timing relation to either clock.
+
+To bring the chip up:
+
+1. Start both clocks and pull ``core_rst_n`` or ``ifc_rst_n`` low.
+2. Release the pins. Wait until ``pix_ready`` is 1. The first word may be
+   offered in that cycle.
+3. Send a configuration packet, then the picture's data packets in raster
+   order from macroblock (0, 0).
+4. Read the records from the result port, ten bytes each, in macroblock
+   order.
+
+After any reset, repeat from step 3. A record that was only partly read when
+the reset came is lost, and you must drop its bytes.
+
+Port timing
+-----------
+
+Sign-off timed every port in the functional mode against ``ifc_clk`` at its
+pad, with each input driven by ``sg13g2_buf_4`` and each output loaded with
+10 pF. A delay below is the board's share of the 37.037 ns period: for an
+input, the host's clock-to-output plus the trace, and for an output, the
+host's setup (maximum) or hold (minimum) time plus the trace.
 
 .. list-table::
    :header-rows: 1
 
    * - pins
-     - connect to
-   * - ``core_clk``
-     - the host's 135 MHz PLL output, five times the sample clock
-   * - ``ifc_clk``
-     - the 27 MHz board clock buffer that also clocks the host's port logic
-   * - ``pix_*``, ``res_*``, ``irq``
-     - the host, on ``ifc_clk``
-   * - ``core_rst_n``, ``ifc_rst_n``
-     - active-low resets, either or both
-   * - ``test_mode``, ``scan_en``
-     - ground in the application
-   * - core supply pads (``VDD``, ``VSS``), one pair on every side
-     - 1.2 V core supply
-   * - I/O supply pads (``IOVDD``, ``IOVSS``), west, north and east
-     - 3.3 V I/O supply
+     - direction
+     - maximum delay
+     - minimum delay
+     - the chip's share
+   * - ``pix_data[15:0]``, ``pix_valid``
+     - in
+     - 24.1 ns
+     - 2.0 ns
+     - 12.9 ns to its register; the host must hold the pins 2.0 ns past the edge
+   * - ``pix_ready``
+     - out
+     - 24.1 ns
+     - 0.0 ns
+     - valid 12.9 ns after the edge
+   * - ``res_ready``
+     - in
+     - 16.7 ns
+     - 0.0 ns
+     - 20.3 ns to its register
+   * - ``res_data[7:0]``, ``res_valid``, ``irq``
+     - out
+     - 14.8 ns
+     - 0.0 ns
+     - valid 22.2 ns after the edge
 
-The port budgets assume the host's clock-to-output and board trace take up to
-24.1 ns of the 37.04 ns ``ifc_clk`` period on the pixel port, 16.7 ns on
-``res_ready``, and that the host needs its result inputs 14.8 ns before its
-capturing edge. Outputs are specified into 10 pF.
+The 10 pF load lies above the output pad's Liberty capacitance limit (2.1 pF
+at the slow corner) but inside its delay tables, which reach 15 pF. The
+budgets hold at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
+and hold is also checked at the fast corner. ``test_mode`` and ``scan_en``
+are held at 0 in this mode and must be tied to ground in the application.
 
-Bring-up
---------
+Scan test
+---------
 
-1. Start both clocks and hold a reset pin low for at least two cycles of the
-   slower clock.
-2. Release the reset. Wait for ``pix_ready``.
-3. Send a configuration packet, then the picture's data packets in raster
-   order, starting at macroblock (0, 0).
-4. Read records from the result port. Each is ten bytes, in macroblock order.
+Scan shift uses eight chains, which enter on ``pix_data[7:0]`` and leave on
+``res_data[7:0]``. The SRAMs are not scanned.
 
-After any reset, repeat from step 3. A record that was only partly read when
-the reset came is lost, and its bytes must be dropped.
+.. list-table::
+   :header-rows: 1
 
-Test
-----
+   * - chain
+     - clock
+     - scan in
+     - scan out
+     - flops
+   * - 0
+     - ``ifc_clk``
+     - ``pix_data[0]``
+     - ``res_data[0]``
+     - 325
+   * - 1
+     - ``core_clk``
+     - ``pix_data[1]``
+     - ``res_data[1]``
+     - 1,265
+   * - 2
+     - ``core_clk``
+     - ``pix_data[2]``
+     - ``res_data[2]``
+     - 1,260
+   * - 3
+     - ``core_clk``
+     - ``pix_data[3]``
+     - ``res_data[3]``
+     - 1,260
+   * - 4
+     - ``core_clk``
+     - ``pix_data[4]``
+     - ``res_data[4]``
+     - 1,259
+   * - 5
+     - ``core_clk``
+     - ``pix_data[5]``
+     - ``res_data[5]``
+     - 1,260
+   * - 6
+     - ``core_clk``
+     - ``pix_data[6]``
+     - ``res_data[6]``
+     - 1,260
+   * - 7
+     - ``core_clk``
+     - ``pix_data[7]``
+     - ``res_data[7]``
+     - 1,264
 
-With ``test_mode`` at 1 the chip has eight scan chains, entered on
-``pix_data[7:0]`` and leaving on ``res_data[7:0]``. ``scan_en`` at 1 shifts
-them at up to 20 MHz on both clock pads. The SRAMs are not scanned.
+To shift, set ``test_mode`` and ``scan_en`` to 1 and hold both reset pins at
+1. With ``test_mode`` at 1 the reset synchronizers are bypassed, so a reset
+pin at 0 clears the flops at once. Run both clock pads at 20 MHz from one
+source. A full load takes 1,265 shifts, the length of chain 1.
+
+The shift mode was signed off with the tester's inputs (``pix_data``,
+``pix_valid``, ``res_ready``) changing at most 32.5 ns and at least 2.0 ns
+after a rising clock edge, and its outputs sampled with 20 ns of setup and
+0 ns of hold, into 10 pF. Only shifting is a timed mode: a capture cycle
+with ``scan_en`` at 0 and ``test_mode`` at 1 was not timed separately. Apply
+capture pulses at the shift frequency.
+
+Hand-off views
+--------------
+
+``make handoff`` writes every view from the final database into
+``build/handoff/`` and lists each with its size. It fails on a view that is
+missing or empty.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``bushlark.gds``
+     - layout with seal ring and metal fill, as signed off
+   * - ``bushlark.v``, ``bushlark_lvs.v``
+     - flat netlist, without supply pins for simulation and with them for LVS
+   * - ``bushlark_func.sdc``, ``bushlark_shift.sdc``
+     - constraints of each mode, as sign-off reads them: set ``clock_tree_built`` to 1 and leave ``BUSHLARK_FLOW_SDC`` unset
+   * - ``bushlark_slow.spef``, ``bushlark_typical.spef``, ``bushlark_fast.spef``
+     - extracted parasitics at 1.12 times, 1.0 times and 0.88 times nominal RC
+   * - ``bushlark_slow.lib``, ``bushlark_typical.lib``, ``bushlark_fast.lib``
+     - timing model of the chip at each corner, on that corner's parasitics
+   * - ``bushlark.lef``
+     - abstract with every occupied layer blocked
+   * - ``bushlark_padlist.txt``
+     - the pad list
+   * - ``bushlark_clock_report.txt``
+     - clock insertion (earliest and latest) and skew per domain and per SRAM at the three corners
+
+Sign-off status
+---------------
+
+The chip is not signed off. Every figure in this section comes from run 5,
+the last run taken to GDS. The verdict of the whole sign-off run on it is
+``SIGNOFF OPEN``: 24 checks passed, among them LVS, equivalence, gate
+simulation, clock-domain crossings, the power grid, antennas and IR drop,
+and five are open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit
+     - run 5
+   * - power at the testbench's workload, typical corner
+     - reported
+     - 136.6 mW
+   * - static IR drop, worst rail
+     - 3%
+     - 1.10% (13.2 mV)
+   * - setup, functional mode, slow corner
+     - 0 ns
+     - -1.620 ns on 170 of 18,880 endpoints, -63.9 ns in all (open)
+   * - hold, both modes, slow and fast corners
+     - 0 ns
+     - -0.043 ns on at most 3 endpoints (open)
+   * - core clock insertion, slow corner
+     - 3.5 ns
+     - 4.193 ns (open)
+   * - core clock skew, flops and SRAM clock pins
+     - 0.6 ns
+     - 1.680 ns slow, 1.006 ns typical, 0.624 ns fast (open)
+   * - interface clock insertion and skew, slow corner
+     - 3.5 ns, 0.6 ns
+     - 1.397 ns, 0.253 ns
+   * - clock-pin slew, typical corner
+     - 150 ps
+     - 314 ps on 66 of 9,153 pins (open)
+   * - slew and capacitance, slow corner
+     - Liberty's limits, 300 fF
+     - 44 pins over the slew limit (worst 3.714 ns against 2.507 ns), 43 over 300 fF (worst 524 fF) (open)
+   * - metal density, 800 um windows
+     - 25%
+     - under it on Metal2, Metal3 and Metal4 in 6, 4 and 2 of 36 windows (open)
+   * - signal routing layers
+     - Metal1 to Metal5
+     - no signal wire above Metal5; sign-off counts the 35 ports on their TopMetal2 bond pads (open, a fault of the check)
+   * - antenna ratio at the SRAM pins, counting a diode only where it joins the gate
+     - 200
+     - 202.1 at two gates (open)
+   * - hold buffers
+     - 8% of the cell area
+     - 0.44% (348 buffers); the check's count disagrees with the repair logs' 254 (open)
+   * - scan chains, shift simulation of the final netlist
+     - every chain
+     - 55 passed, 0 failed
+
+The clock figures come from ``runs/clock_report.txt``, at maximum RC for the
+slow corner and minimum RC for the fast one. The late end of the core skew is
+the 128 read registers of ``u_win0`` and ``u_win1`` (3.943 ns to 4.193 ns at
+the slow corner), whose clock gates' subtrees run round the ``u_win0`` SRAM.
+Every other core flop is clocked by 3.216 ns. The misses lie inside the chip,
+not at the ports: run 5 does not reach 135 MHz at the slow corner, and its
+hold misses do not depend on the clock rate.

@@ -494,7 +494,8 @@ east, and 7 on south. Inputs use ``sg13g2_IOPadIn`` and the 11 outputs
 The die is square, and its side is the larger of the core-limited and the
 pad-limited sizes, fixed at RTL freeze. The core-limited core side is
 ``sqrt((cell area + 637,731 um2) / 0.52)``. The die adds the pad ring
-(180 um), the bond pads (70 um) and the seal ring offset on each side. The
+(180 um), the bond pads (70 um), the seal ring offset (70 um) and a 40 um
+margin inside the pad ring on each side, 360 um in all. The
 pad-limited size follows from the busiest side: 14 pads of 80 um and two
 corners of 180 um, 1,480 um, plus the bond pads and seal ring.
 
@@ -550,17 +551,20 @@ size.
 
 Only the SRAMs' own cells belong in a channel: the read registers in the
 rows next to the pins, the read clock gates, the SRAM clock buffers and the
-tie cells. A hard blockage covers the middle of each channel, 30 um from
-each SRAM edge, and soft blockages 60 um long cover both mouths, so that no
-other logic brings nets into the channel.
+tie cells, and the diodes that protect the SRAM pins from antenna charge. A
+hard blockage covers the middle of each channel, 30 um from each SRAM edge,
+so that no other logic brings nets into the channel. Soft blockages cover
+both mouths, each from 30 um inside the column's edge to 30 um outside it
+(outside the halo on the east side). The corridor holds no cells.
 
 The interface logic, the parser and the loaders sit in the north-west corner
 above the column, near the pixel pads. The search array stands east of the
 window and current pairs, with ``window_align`` at the east mouths. The
 decision units and the record builder lie towards the east pads. The
 interface domain's result-side registers (``result_port``, the read side of
-the result FIFO, the interrupt and reset synchronizers) are held in a region
-250 um deep between the ``ifc_clk`` pad and the north-east corner. There the
+the result FIFO, the interrupt and reset synchronizers) are fixed before
+global placement in the rows of an area 150 um wide and 100 um deep in the
+core's north-east corner, since a fence made the placer diverge. There the
 interface tree reaches them at about the same delay as the pixel registers,
 and their paths to the result pads have most of the 37 ns period to spare.
 
@@ -570,7 +574,12 @@ Clock tree
 The core tree starts at the south pad and reaches every flop and SRAM clock
 pin. The three SRAM shapes have different internal delays, and their inputs
 need up to 1 ns of hold at the slow corner, so the SRAM clock pins are held to
-the flops' tree and may lead it within the 0.6 ns skew limit. The interface
+the flops' tree and may lead it within the 0.6 ns skew limit. The SRAMs are
+taken off the clock while the register tree is built, in leaves of at most
+eight sinks. Each SRAM then gets its own ``sg13g2_buf_8`` in the channel
+beside its clock pin. That buffer and the SRAM's read clock gate are each
+moved onto the register-tree net whose arrival puts their sinks at the
+flops' mean, the SRAM 0.15 ns ahead. The interface
 tree stays short at the pad-side registers. Insertion from each clock pad is
 at most 3.5 ns, skew at most 0.6 ns across the flops and SRAM clock pins of
 each domain, and hold buffers stay under 8% of the cell area.
@@ -578,8 +587,12 @@ each domain, and hold buffers stay under 8% of the cell area.
 Power
 -----
 
-A ring on TopMetal1 and TopMetal2 is fed by the four core supply pairs. The
-grid uses Metal1 rails and straps on Metal5, TopMetal1 and TopMetal2. Metal5
-straps cross each SRAM's Metal4 supply pins. Signals use Metal1 to Metal5.
+A ring on TopMetal1 and TopMetal2, 10 um wide on each, is fed by the four
+core supply pairs. The kit's grid generator joins it to the pad ring on the
+west and east sides, and the flow draws its own straps to the north and
+south supply pads. Over the cells, the Metal1 rails join straps 2.2 um wide
+at a 75.6 um pitch on TopMetal1 and TopMetal2. Metal5 straps, 3 um wide at a
+15 um pitch, lie only over the SRAMs, where they cross each SRAM's Metal4
+supply pins. Signals use Metal1 to Metal5.
 Static IR drop is at most 3% of the supply on each rail, fed from the supply
 pads. The chip is one flat level, so the whole 3% belongs to it.

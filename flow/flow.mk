@@ -135,51 +135,6 @@ $(FLOW_DIR)/reports/layout.png: $(FLOW_DIR)/final.gds flow/picture.py
 		> $(FLOW_DIR)/logs/picture.log 2>&1 || { tail -n 20 $(FLOW_DIR)/logs/picture.log; exit 1; }
 	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/picture.log || true
 
-# Hand-off views of the final database
-# Each corner's timing model comes from a session of its own. The slow session
-# also writes the abstract and the one SPEF that the other two read.
-VIEWS_DIR := $(FLOW_DIR)/views
-VIEW_INPUTS := flow/views.tcl $(FLOW_DIR)/14_final.odb constraints/bushlark_func.sdc $(KIT)/rcx_patterns.rules $(KIT)/setRC.tcl
-# VIEW_PARASITICS=placement takes placement estimates in place of extraction,
-# for a database that is not routed yet. The setting is stamped, so that a
-# change of it rebuilds the views.
-VIEW_PARASITICS ?= extract
-
-views: $(foreach corner,slow typical fast,$(VIEWS_DIR)/bushlark_$(corner).lib) \
-	$(VIEWS_DIR)/bushlark_func.sdc $(VIEWS_DIR)/bushlark_shift.sdc
-
-$(FLOW_DIR)/stamps/views_settings.txt: FORCE
-	@mkdir -p $(@D)
-	@echo "VIEW_PARASITICS=$(VIEW_PARASITICS)" > $@
-
-# corner, Liberty, outputs besides the timing model, extra inputs
-define view_corner
-$(FLOW_DIR)/stamps/views_$(1).sha: FORCE $(FLOW_DIR)/14_final.odb $(FLOW_DIR)/stamps/views_settings.txt $(2) $(4)
-	@$$(STAMP) $$@ $(VIEW_INPUTS) $(FLOW_DIR)/stamps/views_settings.txt $(2) $(4)
-
-$(VIEWS_DIR)/bushlark_$(1).lib $(3) &: $(FLOW_DIR)/stamps/views_$(1).sha
-	@echo "flow: views at the $(1) corner"
-	@mkdir -p $(FLOW_DIR)/logs $(VIEWS_DIR)
-	@rm -f $(VIEWS_DIR)/bushlark_$(1).lib $(3)
-	/usr/bin/time -f "flow: views_$(1) took %e s" \
-		env STAGE_INPUT=$(FLOW_DIR)/14_final.odb VIEW_CORNER=$(1) VIEW_PARASITICS=$(VIEW_PARASITICS) \
-		$(OPENROAD_RUN) flow/views.tcl > $(FLOW_DIR)/logs/views_$(1).log 2>&1 \
-		|| { tail -n 30 $(FLOW_DIR)/logs/views_$(1).log; exit 1; }
-	@grep -h '^[a-z_]*: ' $(FLOW_DIR)/logs/views_$(1).log || true
-endef
-
-$(eval $(call view_corner,slow,$(SLOW_LIBS),$(VIEWS_DIR)/bushlark.lef $(VIEWS_DIR)/bushlark.spef,))
-$(eval $(call view_corner,typical,$(TYPICAL_LIBS),,$(VIEWS_DIR)/bushlark.spef))
-$(eval $(call view_corner,fast,$(FAST_LIBS),,$(VIEWS_DIR)/bushlark.spef))
-
-# Copy the sign-off constraints as the hand-off SDC
-# They are the files that sign-off times, with the reason for every exception.
-# A reader sets ::clock_tree_built to 1 for propagated clocks and leaves
-# BUSHLARK_FLOW_SDC unset, as sign-off does.
-$(VIEWS_DIR)/%.sdc: constraints/%.sdc
-	@mkdir -p $(@D)
-	cp $< $@
-
 # CI checks on the placed database
 # Fail on an SDC name that matches nothing, which the timer only warns about.
 flow-checks: $(FLOW_DIR)/9_dplace.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
