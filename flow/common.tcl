@@ -9,11 +9,12 @@ proc read_stage_input {} {
     puts "stage: read $::env(STAGE_INPUT)"
 }
 
-# Read the flow SDC and the kit's wire parasitics
+# Read the flow SDC and the wire parasitics
 # Repair must not take pads, clock gates or the hold cell as buffers.
 proc read_stage_constraints {} {
     read_sdc constraints/bushlark_func.sdc
     source $::env(PLATFORM_DIR)/setRC.tcl
+    source flow/wire_rc.tcl
     set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
 }
 

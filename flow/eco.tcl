@@ -49,11 +49,19 @@ set pins_before [net_pins $block]
 # Repair on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(BUSHLARK_SETUP_MARGIN) \
+repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
 set changed [legalise_changed $block $masters]
 check_placement -verbose
+
+# Route the changed nets
+# The router gives back a changed net's tracks only while its old wire
+# exists, and then removes that wire itself. A wire removed earlier stays in
+# the router's capacity as blockage and can leave a net round an SRAM end
+# without a path (GRT-0183).
+global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(FLOW_DIR)/reports/${stage}_congestion.rpt
 
 # Remove the wires of nets whose pins changed, or that reach a new or
 # resized cell
@@ -84,8 +92,6 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(FLOW_DIR)/reports/${stage}_congestion.rpt
 
 # Fill and route
 filler_placement $::env(FILL_CELLS)

@@ -69,7 +69,7 @@ estimate_parasitics -global_routing
 report_stage_timing 12_groute_before
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin $::env(BUSHLARK_SETUP_MARGIN) \
+repair_timing -setup -setup_margin $::env(BUSHLARK_GROUTE_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
 detailed_placement
