@@ -183,11 +183,16 @@ for upper, lower in PAIRS:
         covered = [box for box in soft if box.yMin() <= south and box.yMax() >= north and box.xMin() <= mouth_x <= box.xMax()]
         check("mouth %s %s" % (end, upper), bool(covered),
               "soft blockage across the channel's %s end" % end if covered else "no soft blockage at x %.1f um" % microns(mouth_x))
+    # The channel's blockage is hard while the logic is placed and soft from
+    # detailed placement on, so either kind counts here
     middle_x = (srams[upper].getBBox().xMin() + min(srams[upper].getBBox().xMax(), srams[lower].getBBox().xMax())) // 2
-    middle_y = (south + north) // 2
-    blocked = [box for box in hard if box.xMin() <= middle_x <= box.xMax() and box.yMin() <= middle_y <= box.yMax()]
-    check("middle " + upper, bool(blocked),
-          "hard blockage in the channel's middle" if blocked else "no hard blockage at (%.1f, %.1f) um" % (microns(middle_x), microns(middle_y)))
+    halo = srams[upper].getHalo()
+    reach = halo.yMin() if halo is not None else 0
+    blocked = [box for box in soft + hard if box.xMin() <= middle_x <= box.xMax()
+               and box.yMin() <= south + reach and box.yMax() >= north - reach]
+    check("channel " + upper, bool(blocked),
+          "blockage across the channel between the halos" if blocked else "no blockage from %.1f to %.1f um at x %.1f um"
+          % (microns(south + reach), microns(north - reach), microns(middle_x)))
 
 # Corridor beside the column
 column_south = min(inst.getBBox().yMin() for inst in srams.values())

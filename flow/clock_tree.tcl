@@ -17,6 +17,53 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $srams] SRAM clock pins set aside"
 
+# Find the channel that holds a point of the column
+# Returns the channel's heights, widened by a margin, and the column's east
+# edge: a clock net from that point reaches a tap in the channel or east of
+# the column without crossing an SRAM. Outside the column it returns nothing.
+proc channel_band {srams x y} {
+    set south {}
+    set north {}
+    set east 0
+    foreach sram $srams {
+        set box [$sram getBBox]
+        set east [expr {max($east, [$box xMax])}]
+        if {$x < [$box xMin] || $x > [$box xMax]} continue
+        if {[$box yMax] <= $y && ($south eq "" || [$box yMax] > $south)} {
+            set south [$box yMax]
+        }
+        if {[$box yMin] >= $y && ($north eq "" || [$box yMin] < $north)} {
+            set north [$box yMin]
+        }
+    }
+    if {$south eq "" || $north eq ""} {
+        return {}
+    }
+    set margin [ord::microns_to_dbu 60.0]
+    return [list [expr {$south - $margin}] [expr {$north + $margin}] $east]
+}
+
+# Place each read clock gate among its registers
+# The placer puts a gate outside the blocked channel, where it can stand
+# beyond an SRAM from its registers, and the tree builder then roots the
+# gate's subtree there. Each gate goes to its registers' centre.
+foreach sram $srams {
+    set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
+    set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr sinks
+    }
+    $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
+    puts "cts: [$gate getName] placed at the centre of its $sinks registers"
+}
+
 # Build both trees
 # Liberty's fanout limit of 8 binds the tree, so leaf clusters hold at most
 # 8 sinks and the root is buffered at a fixed distance.
@@ -55,6 +102,88 @@ foreach sram $srams {
     $buffer setPlacementStatus PLACED
 }
 
+# Rebuild each read clock gate's subtree in its channel
+# The tree builder gives a gate's registers, which stand in a row 780 um long,
+# four levels of buffers, and the gate then needs a tap earlier than any in
+# its channel. Two levels serve: a root buffer beside the gate, and a leaf
+# buffer at the centre of each run of eight registers along the row.
+set root_master [[ord::get_db] findMaster $::env(CTS_ROOT_BUF)]
+set leaf_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUF)]
+foreach sram $srams {
+    set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
+    set short [lindex [split $wrapper .] end]
+    set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
+    set gate_net [[$gate findITerm GCLK] getNet]
+
+    # Collect the registers and the builder's buffers below the gate
+    set sinks {}
+    set buffers {}
+    set nets [list $gate_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match clkbuf* [$load getName]]} {
+                lappend buffers $load
+                lappend nets [[$load findITerm X] getNet]
+            } else {
+                lassign [$load getLocation] x y
+                lappend sinks [list $x $y $iterm]
+            }
+        }
+    }
+
+    # Remove the builder's buffers
+    foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        foreach sink $sinks {
+            set iterm [lindex $sink 2]
+            if {[$iterm getNet] eq $output} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+
+    # Add the root buffer beside the gate
+    lassign [$gate getLocation] gate_x gate_y
+    set root [odb::dbInst_create $block $root_master read_clock_root_$short]
+    set root_net [odb::dbNet_create $block read_clock_root_${short}_net]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $gate_net
+    [$root findITerm X] connect $root_net
+    $root setLocation $gate_x $gate_y
+    $root setPlacementStatus PLACED
+
+    # Add a leaf buffer for each run of eight registers
+    set sinks [lsort -integer -index 0 $sinks]
+    set leaves 0
+    for {set first 0} {$first < [llength $sinks]} {incr first 8} {
+        set run [lrange $sinks $first [expr {$first + 7}]]
+        set leaf [odb::dbInst_create $block $leaf_master read_clock_leaf_${short}_$leaves]
+        set leaf_net [odb::dbNet_create $block read_clock_leaf_${short}_${leaves}_net]
+        $leaf_net setSigType CLOCK
+        [$leaf findITerm A] connect $root_net
+        [$leaf findITerm X] connect $leaf_net
+        set sum_x 0
+        set sum_y 0
+        foreach sink $run {
+            lassign $sink x y iterm
+            $iterm disconnect
+            $iterm connect $leaf_net
+            incr sum_x $x
+            incr sum_y $y
+        }
+        $leaf setLocation [expr {$sum_x / [llength $run]}] [expr {$sum_y / [llength $run]}]
+        $leaf setPlacementStatus PLACED
+        incr leaves
+    }
+    puts "cts: [$gate getName] drives [llength $sinks] registers through a root and $leaves leaf buffers, [llength $buffers] builder buffers removed"
+}
+
 # Move the read clock gates and the SRAMs onto the register tree
 # The tree builder gives the read clock gates a short tree of their own, which
 # puts the read registers and the SRAMs well ahead of the other flops.
@@ -85,12 +214,16 @@ proc register_taps {block} {
     return $taps
 }
 
-proc best_tap {taps x y target reach} {
+# Taps beyond an SRAM from the clocked cell are passed over, since their
+# wire would run round the column's east end.
+proc best_tap {taps x y target reach band} {
     set best {}
     foreach tap $taps {
         lassign $tap net tap_x tap_y arrival
         set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
         if {$distance > $reach} continue
+        if {[llength $band] && $tap_x < [lindex $band 2]
+            && ($tap_y < [lindex $band 0] || $tap_y > [lindex $band 1])} continue
         set score [expr {abs($arrival - $target) + [ord::dbu_to_microns $distance] / 2000.0}]
         if {$best eq "" || $score < [lindex $best 0]} {
             set best [list $score $net $arrival]
@@ -137,7 +270,7 @@ proc rebalance_sram_clocks {block srams lead reach} {
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set load [$iterm getInst]
-                if {[string match clkbuf* [$load getName]]} {
+                if {[string match clkbuf* [$load getName]] || [string match read_clock_* [$load getName]]} {
                     lappend nets [[$load findITerm X] getNet]
                 } elseif {[dict exists $arrivals [$load getName]]} {
                     lappend sinks [dict get $arrivals [$load getName]]
@@ -147,7 +280,7 @@ proc rebalance_sram_clocks {block srams lead reach} {
         set subtree [expr {[tcl::mathop::+ {*}$sinks] / [llength $sinks] - $gate_arrival}]
         set target [expr {$mean - $subtree}]
         lassign [$gate getLocation] x y
-        lassign [best_tap [register_taps $block] $x $y $target $reach] tap arrival
+        lassign [best_tap [register_taps $block] $x $y $target $reach [channel_band $srams $x $y]] tap arrival
         move_clock_pin [$gate findITerm CLK] $tap
         puts "cts: [$gate getName] to [$tap getName], arrival [format %.3f $arrival] ns for [format %.3f $target]"
 
@@ -156,7 +289,7 @@ proc rebalance_sram_clocks {block srams lead reach} {
         set own [expr {$pin_arrival_now - [pin_arrival [$buffer getName]/A]}]
         set target [expr {$mean - $lead - $own}]
         lassign [$buffer getLocation] x y
-        lassign [best_tap [register_taps $block] $x $y $target $reach] tap arrival
+        lassign [best_tap [register_taps $block] $x $y $target $reach [channel_band $srams $x $y]] tap arrival
         move_clock_pin [$buffer findITerm A] $tap
         puts "cts: [$buffer getName] to [$tap getName], arrival [format %.3f $arrival] ns for [format %.3f $target]"
     }
@@ -233,7 +366,8 @@ proc report_clock_figures {block} {
     }
     set buffers 0
     foreach inst [$block getInsts] {
-        if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]} {
+        if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]
+            || [string match read_clock_* [$inst getName]]} {
             incr buffers
         }
     }

@@ -60,8 +60,6 @@ export BUSHLARK_PAIR_GAP = 12
 export BUSHLARK_MACRO_HALO = 10
 # Corridor between the core's west edge and the column, 210 Metal2 pitches
 export BUSHLARK_WEST_CORRIDOR = 100.8
-# Rows kept for the SRAMs' own cells at each channel edge, past the halo
-export BUSHLARK_CHANNEL_STRIP = 20
 # The global router's cell (15 Metal2 pitches of 0.48 um), and how far an
 # SRAM edge with pins reaches into the cell that holds its pins
 export BUSHLARK_GCELL = 7.2
@@ -72,11 +70,22 @@ export PLACE_DENSITY = 0.65
 # Fence for the interface domain's result-side registers, in the north-east corner
 export BUSHLARK_RESULT_REGION_WIDTH = 150
 export BUSHLARK_RESULT_REGION_HEIGHT = 100
+# Rows east of the window channels for the window alignment and the search
+# control's window registers
+export BUSHLARK_ALIGN_REGION_WIDTH = 250
+export BUSHLARK_MOUTH_CELLS = u_core.u_search.u_align.* u_core.u_search.u_control.win_*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
 
 # Timing repair in placement
-export BUSHLARK_SETUP_MARGIN = 0.05
+# Each stage's setup margin is the residual error of its estimate against
+# extraction at the slow corner, measured on run 5 with the fitted wire
+# values: placement estimates read 0.45 ns optimistic at the median endpoint,
+# global-route estimates 0.35 ns at the median of the 300 worst. The ECO
+# repairs on extracted parasitics, as sign-off reads them.
+export BUSHLARK_SETUP_MARGIN = 0.45
+export BUSHLARK_GROUTE_SETUP_MARGIN = 0.35
+export BUSHLARK_ECO_SETUP_MARGIN = 0.05
 export BUSHLARK_REPAIR_TNS = 20
 export BUSHLARK_REPAIR_PASSES = 100
 export BUSHLARK_REBUFFER_CHAIN = 6

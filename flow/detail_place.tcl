@@ -4,6 +4,20 @@ source flow/common.tcl
 read_stage_input
 read_stage_constraints
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# Open the channels to buffers and the clock tree
+# From here on the flow adds tie cells, buffers, clock cells and diodes, and
+# one that serves a channel's nets belongs inside it. The placer keeps to soft
+# blockages, the legaliser does not.
+set core [$block getCoreArea]
+set opened 0
+foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [[$blockage getBBox] xMin] <= [$core xMin]} continue
+    $blockage setSoft
+    incr opened
+}
+puts "place: $opened channel blockages made soft"
 
 # Buffer long and heavily loaded nets
 estimate_parasitics -placement

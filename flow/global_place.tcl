@@ -136,6 +136,169 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
+# Move the window alignment to the window channels' mouths
+# The alignment takes the four window SRAMs' read registers, and the search
+# control's window address and write data registers drive all four SRAMs.
+# Placed freely, they stand above the column next to the search rows, and
+# each of their nets to a channel runs round the column's east end. A fence region made the
+# placer diverge (GPL-0305), so its registers are moved, in their placed
+# order, into rows east of the window channels and fixed while the placement
+# is made again around them.
+if {$::env(BUSHLARK_ALIGN_REGION_WIDTH) > 0} {
+    set window_south {}
+    set window_north {}
+    foreach inst [$block getInsts] {
+        if {[string match u_core.u_win*.u_mem [$inst getName]]} {
+            set box [$inst getBBox]
+            set window_south [expr {$window_south eq "" ? [$box yMin] : min($window_south, [$box yMin])}]
+            set window_north [expr {$window_north eq "" ? [$box yMax] : max($window_north, [$box yMax])}]
+        }
+    }
+    set column_east 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+        }
+    }
+    set region_west [expr {$column_east + $halo + $mouth}]
+    set region_east [expr {$region_west + [ord::microns_to_dbu $::env(BUSHLARK_ALIGN_REGION_WIDTH)]}]
+
+    # Scale the placed positions into the region
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} continue
+        foreach pattern $::env(BUSHLARK_MOUTH_CELLS) {
+            if {[string match $pattern [$inst getName]]} {
+                lassign [$inst getLocation] x y
+                lappend members [list $x $y $inst]
+                break
+            }
+        }
+    }
+    set low_x [tcl::mathfunc::min {*}[lmap member $members {lindex $member 0}]]
+    set high_x [tcl::mathfunc::max {*}[lmap member $members {lindex $member 0}]]
+    set low_y [tcl::mathfunc::min {*}[lmap member $members {lindex $member 1}]]
+    set high_y [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+    set region_rows {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] <= $region_west && [$row_box xMax] >= $region_east
+            && [$row_box yMin] >= $window_south && [$row_box yMax] <= $window_north} {
+            lappend region_rows [list [$row_box yMin] $row]
+        }
+    }
+    set region_rows [lsort -integer -index 0 $region_rows]
+    set row_count [llength $region_rows]
+    set by_row [dict create]
+    foreach member $members {
+        lassign $member x y inst
+        set index [expr {int(double($y - $low_y) / max(1, $high_y - $low_y) * ($row_count - 1) + 0.5)}]
+        set target_x [expr {$region_west + int(double($x - $low_x) / max(1, $high_x - $low_x) * ($region_east - $region_west))}]
+        dict lappend by_row $index [list $target_x $inst]
+    }
+
+    # Pack each row from the west, spilling into the next row
+    set carry {}
+    set fixed 0
+    for {set index 0} {$index < $row_count} {incr index} {
+        set row [lindex $region_rows $index 1]
+        set site [[$row getSite] getWidth]
+        set row_x [[$row getBBox] xMin]
+        set queue [lsort -integer -index 0 [concat $carry [expr {[dict exists $by_row $index] ? [dict get $by_row $index] : {}}]]]
+        set carry {}
+        set next_x $region_west
+        foreach entry $queue {
+            lassign $entry target_x inst
+            set width [[$inst getMaster] getWidth]
+            set x [expr {max($next_x, $target_x)}]
+            set x [expr {$row_x + (($x - $row_x + $site - 1) / $site) * $site}]
+            if {$x + $width > $region_east} {
+                lappend carry [list $region_west $inst]
+                continue
+            }
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x [[$row getBBox] yMin]
+            $inst setPlacementStatus FIRM
+            set next_x [expr {$x + $width}]
+            incr fixed
+        }
+    }
+    if {[llength $carry]} {
+        error "place: no room for [llength $carry] window cells east of the window channels"
+    }
+    puts "place: $fixed window cells fixed in $row_count rows east of the window channels"
+    global_placement {*}$options
+
+    # Release them to legalisation, since repair resizes them later
+    foreach member $members {
+        [lindex $member 2] setPlacementStatus PLACED
+    }
+}
+
+# Move the logic left in a channel to its east mouth
+# Global placement spreads cells over the blockages' edges, and legalisation
+# would push a cell left inside a channel to the nearest free row, which can
+# lie beyond an SRAM. Such cells go east of the column at the same height.
+set column_east 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set column_east [expr {max($column_east, [[$inst getBBox] xMax])}]
+    }
+}
+set mouth_x [expr {$column_east + $halo + $mouth}]
+set moved 0
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$blockage isSoft] || [$box xMin] <= [$core xMin]} continue
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED" || ![[$inst getMaster] isCore]} continue
+        lassign [$inst getLocation] x y
+        if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+        $inst setLocation $mouth_x $y
+        incr moved
+    }
+}
+puts "place: $moved cells moved from the channels to their east mouths"
+
+# Return the channels' tie cells to their pins
+# Each constant input of an SRAM or a read register has a tie cell of its
+# own, which the placer keeps out of the blocked channel. Left there, 1,600
+# tie nets would leave through the channels' mouths. Each goes beside its
+# pin, inside the channel, where detailed placement legalises it once the
+# channel opens.
+set returned 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} continue
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isOutputSignal]} {
+                    lappend loads $load
+                }
+            }
+        }
+    }
+    if {[llength $loads] != 1} continue
+    set load [lindex $loads 0]
+    set owner [$load getInst]
+    if {[[$owner getMaster] isBlock]} {
+        lassign [$load getAvgXY] found pin_x pin_y
+        if {[$owner getOrient] eq "MX"} {
+            set y [expr {[[$owner getBBox] yMax] + $halo}]
+        } else {
+            set y [expr {[[$owner getBBox] yMin] - $halo - [[$inst getMaster] getHeight]}]
+        }
+        $inst setLocation $pin_x $y
+    } elseif {[$owner getPlacementStatus] eq "FIRM" && [lindex [$owner getLocation] 0] < $column_east} {
+        $inst setLocation {*}[$owner getLocation]
+    } else {
+        continue
+    }
+    incr returned
+}
+puts "place: $returned tie cells of SRAMs and read registers returned to their pins"
+
 # Report timing on placement parasitics
 estimate_parasitics -placement
 report_stage_timing 7_gplace

@@ -111,22 +111,23 @@ foreach channel $channels {
     }
 }
 
-# Keep other logic out of the channels' middle
-# Only the SRAMs' own cells belong in a channel: the read registers in the rows
-# next to the pins, the read clock gates, the clock buffers and the tie cells.
-# Logic that the placer would spread into the middle brings nets of its own,
-# which have no way out but the channel's mouths, so the middle is blocked.
-set strip $::env(BUSHLARK_CHANNEL_STRIP)
+# Keep logic out of the channels
+# Only the SRAMs' own cells belong in a channel: the read registers, fixed in
+# the rows next to the pins before placement, and the read clock gates, clock
+# buffers, tie cells and diodes, which later stages add. A logic cell in a
+# channel that talks to a cell beyond either SRAM is routed round the
+# column's east end, a detour that the placer does not see, so the whole
+# channel is blocked while the logic is placed. The timing repair stage turns
+# these blockages soft.
 foreach channel $channels {
     lassign $channel lower_name upper_name south north narrow wide
-    set y1 [expr {$south + $halo + $strip}]
-    set y2 [expr {$north - $halo - $strip}]
-    if {$y2 <= $y1} continue
+    set y1 [expr {$south + $halo}]
+    set y2 [expr {$north - $halo}]
     set x1 [expr {$column_west + $mouth}]
     set x2 [expr {$column_west + $narrow - $mouth}]
     odb::dbBlockage_create $block [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] \
         [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]
-    puts $report "middle $upper_name $lower_name [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]"
+    puts $report "channel $upper_name $lower_name [format %.3f $x1] [format %.3f $y1] [format %.3f $x2] [format %.3f $y2]"
 }
 
 # Keep cells out of the corridor beside the column
