@@ -176,6 +176,7 @@ if chip.is_empty():
 if chip.is_empty():
     chip = pya.Region(top.bbox())
 chip_area = um2(chip.area())
+chip_box = chip.bbox()
 store = pya.DeepShapeStore()
 density_rules = [
     ("Activ", ["Activ.drawing", "Activ.mask", "Activ.filler"], activ_filler, "AFil.g", 0.35, 0.55),
@@ -197,41 +198,78 @@ for label, names, filler, rule, minimum, maximum in density_rules:
 
 # Report the metals' density after both metal fills
 # This is a report, not a check: the density deck of the sign-off judges the
-# metals (Mn.j and Mn.k, 35% to 60% of the chip; MnFil.h and MnFil.k, 25% to
-# 75% of every 800 um window, here at a 400 um step).
-metal_layers = {
-    "Metal%d" % number: [kit_layers.get("Metal%d.%s" % (number, purpose)) for purpose in ("drawing", "filler", "slit")]
-    for number in range(1, 6)
-}
-chip_box = chip.bbox()
-for metal, (drawing, filler, slit) in metal_layers.items():
-    if drawing is None or filler is None or slit is None:
+# metals. Its windows are 800 um wide at a 400 um step from the chip's lower
+# left corner, with one more row and column that end on the top and right
+# edges, and each 400 um tile's area is counted once here and summed into
+# the windows that hold it.
+window = um(800)
+step = um(400)
+
+
+def origins(low, high):
+    count = max(1 + (high - low - window) // step, 1)
+    starts = [low + index * step for index in range(count)]
+    if high - low > window + (count - 1) * step:
+        starts.append(high - window)
+    return starts
+
+
+windows = [pya.Box(x, y, x + window, y + window)
+           for x in origins(chip_box.left, chip_box.right) for y in origins(chip_box.bottom, chip_box.top)]
+cuts_x = sorted({box.left for box in windows} | {box.right for box in windows})
+cuts_y = sorted({box.bottom for box in windows} | {box.top for box in windows})
+
+
+class CellAreas(pya.TileOutputReceiver):
+    def __init__(self):
+        self.areas = {}
+
+    def put(self, column, row, tile, shapes, dbu, clip):
+        tile_box = tile.bbox()
+        for left, right in zip(cuts_x, cuts_x[1:]):
+            for bottom, top_edge in zip(cuts_y, cuts_y[1:]):
+                part = pya.Box(left, bottom, right, top_edge) & tile_box
+                if not part.empty() and part.area() > 0:
+                    key = (left, bottom)
+                    self.areas[key] = self.areas.get(key, 0) + shapes.area(part)
+
+
+# Global limits (Mn.j, Mn.k, TMn.c, TMn.d) and window limits (MnFil.h, MnFil.k)
+metal_rules = [("Metal%d" % number, 0.35, 0.60, True) for number in range(1, 6)]
+metal_rules += [("TopMetal1", 0.25, 0.70, False), ("TopMetal2", 0.25, 0.70, False)]
+for metal, global_low, global_high, windowed in metal_rules:
+    names = ["%s.%s" % (metal, purpose) for purpose in ("drawing", "filler", "slit")]
+    if any(name not in kit_layers for name in names):
         fail("%s lacks the %s layers" % (properties_path, metal))
-    store = pya.DeepShapeStore()
-    shapes = pya.Region(top.begin_shapes_rec(layout.layer(*drawing)), store)
-    shapes += pya.Region(top.begin_shapes_rec(layout.layer(*filler)), store)
-    shapes -= pya.Region(top.begin_shapes_rec(layout.layer(*slit)), store)
-    shapes.merge()
-    density = um2(shapes.area()) / chip_area
-    parts = []
-    x = chip_box.left
-    while True:
-        y = chip_box.bottom
-        while True:
-            box = pya.Box(x, y, min(x + um(800), chip_box.right), min(y + um(800), chip_box.top))
-            parts.append((um2((shapes & pya.Region(box)).area()) / um2(box.area()), box.left * dbu, box.bottom * dbu))
-            if box.top >= chip_box.top:
-                break
-            y += um(400)
-        if min(x + um(800), chip_box.right) >= chip_box.right:
-            break
-        x += um(400)
-    low = min(parts)
-    high = max(parts)
-    below = sum(1 for part in parts if part[0] < 0.25)
-    above = sum(1 for part in parts if part[0] > 0.75)
-    report("%s density %.2f%% of the chip (35%% to 60%%); windows %.2f%% at (%.0f, %.0f) to %.2f%%, %d of %d under 25%%, %d over 75%%" % (
-        metal, 100 * density, 100 * low[0], low[1], low[2], 100 * high[0], below, len(parts), above))
+    cells = CellAreas()
+    processor = pya.TilingProcessor()
+    processor.threads = 2
+    processor.input("drawing", layout, top.cell_index(), layer_index(names[0]))
+    processor.input("filler", layout, top.cell_index(), layer_index(names[1]))
+    processor.input("slit", layout, top.cell_index(), layer_index(names[2]))
+    processor.tile_size(400.0, 400.0)
+    processor.tile_origin(chip_box.left * dbu, chip_box.bottom * dbu)
+    processor.frame = chip_box.to_dtype(dbu)
+    processor.output("cells", cells)
+    processor.queue("_output(cells, ((drawing + filler) - slit) & _tile)")
+    processor.execute("%s density" % metal)
+    if not cells.areas:
+        fail("no %s area measured" % metal)
+    density = um2(sum(cells.areas.values())) / chip_area
+    message = "%s density %.2f%% of the chip (%.0f%% to %.0f%%)" % (metal, 100 * density, 100 * global_low, 100 * global_high)
+    if windowed:
+        parts = []
+        for box in windows:
+            area = sum(value for (left, bottom), value in cells.areas.items()
+                       if box.left <= left < box.right and box.bottom <= bottom < box.top)
+            parts.append((area / box.area(), box.left * dbu, box.bottom * dbu))
+        low = min(parts)
+        high = max(parts)
+        below = sum(1 for part in parts if part[0] < 0.25)
+        above = sum(1 for part in parts if part[0] > 0.75)
+        message += "; windows %.2f%% at (%.0f, %.0f) to %.2f%% at (%.0f, %.0f), %d of %d under 25%%, %d over 75%%" % (
+            100 * low[0], low[1], low[2], 100 * high[0], high[1], high[2], below, len(parts), above)
+    report(message)
 
 if misses:
     fail(", ".join(misses))

@@ -32,10 +32,11 @@ $KLAYOUT_RUN -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/sealring.py 
     -rd width=$die -rd height=$die -rd input=$FLOW_DIR/streamed.gds -rd output=$FLOW_DIR/sealed.gds
 
 # Fill the metals inside the seal ring
-# The project's metal fill goes first on Metal2 to Metal5, with squares down
-# to the kit's smallest, and the kit's fill then takes what is left, the pad
-# ring and the top metals. The kit's own Activ and GatPoly step did not finish
-# within 27 minutes on this die, so it is left out here.
+# The project's metal fill goes first on Metal2 to Metal5, with squares in
+# open areas and bars between the wires of sparse windows, and the kit's fill
+# then takes what is left, Metal1, the pad ring and the top metals. The kit's
+# own Activ and GatPoly step did not finish within 27 minutes on this die, so
+# it is left out here.
 echo "stream: metal fill"
 $KLAYOUT_RUN -r flow/metal_fill.py -rd input=$FLOW_DIR/sealed.gds -rd output=$FLOW_DIR/own_metal_filled.gds
 $KLAYOUT_RUN -r $PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/scripts/filler.py \
