@@ -55,4 +55,5 @@ own-checks:
 	openroad -no_init -exit -python checks/hold_share.py $(FLOW_DIR)/14_final.odb || status=1; \
 	openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/9_dplace.odb || status=1; \
 	openroad -no_init -exit -python checks/signal_layers.py $(FLOW_DIR)/14_final.odb || status=1; \
+	openroad -no_init -exit -python flow/diode_join.py $(FLOW_DIR)/14_final.odb || status=1; \
 	exit $$status
