@@ -46,12 +46,31 @@ remove_fillers
 set masters [cell_masters $block]
 set pins_before [net_pins $block]
 
+# Take the antenna diodes off their nets during repair
+# Repair counts a diode as a load against the fanout limit of 8, where
+# sign-off counts it only as capacitance. On run 7 every one of the eight
+# nets over that limit was over it by its diodes, and the ECO split them with
+# buf_1 fanout buffers, which cost the worst path 0.5 ns once routed.
+set diodes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+    set iterm [$inst findITerm A]
+    if {[$iterm getNet] eq "NULL"} continue
+    lappend diodes [list $iterm [$iterm getNet]]
+    $iterm disconnect
+}
+puts "eco: [llength $diodes] antenna diodes set aside for the repair"
+
 # Repair on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+foreach diode $diodes {
+    lassign $diode iterm net
+    $iterm connect $net
+}
 set changed [legalise_changed $block $masters]
 check_placement -verbose
 
