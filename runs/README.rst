@@ -70,3 +70,34 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks: Metal2 to Metal4 density windows (see record)
      - 1,290,015
      - :doc:`run05_eco`
+   * - 6a
+     - d707423
+     - analysis of run 5's databases: global-route and placement estimates
+       against extraction; fitted wire values
+     - -0.35 (median error, 300 worst)
+     - not applicable
+     - not timed
+     - not applicable
+     - not run
+     - not applicable
+     - :doc:`run06_estimates`
+   * - 6
+     - d707423 with the channels blocked (no window cells at the mouths)
+     - detailed route; stopped in the antenna stage (trial diode joints)
+     - -0.700 (extracted, max RC)
+     - -2.7
+     - not timed
+     - 0 (22,670 on a first try without the tie cells at their pins)
+     - router 0
+     - about 1,279,000
+     - :doc:`run06_estimates`
+   * - 7
+     - 0de4b64
+     - GDS with seal ring and fill after the ECO; whole ``signoff run``
+     - +0.065 (sign-off)
+     - 0
+     - +0.029 (sign-off, all corners)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,271,521
+     - :doc:`run07_channels`

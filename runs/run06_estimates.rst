@@ -114,6 +114,22 @@ Each stage's setup margin is now the measured residual error of its estimate:
 at global route (``BUSHLARK_GROUTE_SETUP_MARGIN``), and 0.05 ns in the ECO,
 which repairs on extracted parasitics (``BUSHLARK_ECO_SETUP_MARGIN``).
 
+Check on a new layout
+---------------------
+
+Run 6 took the fitted values and margins, with the channels blocked during
+placement (the floorplan part of run 7, without the window cells at the
+mouths), through detailed routing on 8 threads. Its global-route stage read
+-0.111 ns and TNS -0.247 ns after repair, with no overflow. Extracted at
+1.12 times nominal RC after detailed routing, the database read -0.700 ns and
+TNS -2.742 ns, where run 5 read -3.740 ns and TNS -390.6 ns at the same point.
+The same comparison as above, on run 6's databases, gives a median of
+-0.325 ns on the 300 worst extracted endpoints (10th and 90th percentile
+-0.720 and -0.100 ns) and -0.010 ns on all 2,646 listed endpoints. Run 6
+stopped in the antenna stage, whose ``repair_antennas`` crashed (signal 11 in
+``grt::GlobalRouter::mergeSegments``) on the pre-drawn diode joints of a
+trial version of the SRAM diode step, which is not in the flow.
+
 Not done
 --------
 
