@@ -290,65 +290,55 @@ missing or empty.
 Sign-off status
 ---------------
 
-The chip is not signed off. Every figure in this section comes from run 5,
-the last run taken to GDS. The verdict of the whole sign-off run on it is
-``SIGNOFF OPEN``: 24 checks passed, among them LVS, equivalence, gate
-simulation, clock-domain crossings, the power grid, antennas and IR drop,
-and five are open.
+The chip is not signed off. Every figure in this section comes from run 7,
+the last run taken to GDS (the flow of commit 0de4b64). The verdict of the
+whole sign-off run on it is ``SIGNOFF OPEN``: 27 checks passed, among them
+setup and hold in both modes at all three corners, clock-pin slew, DRC,
+LVS, equivalence, gate simulation, clock-domain crossings, the power grid,
+antennas and IR drop, and two are open.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run 5
+     - run 7
    * - power at the testbench's workload, typical corner
      - reported
-     - 136.6 mW
+     - 126.8 mW
    * - static IR drop, worst rail
      - 3%
-     - 1.10% (13.2 mV)
-   * - setup, functional mode, slow corner
+     - 0.95% (11.5 mV)
+   * - setup, every mode and corner
      - 0 ns
-     - -1.620 ns on 170 of 18,880 endpoints, -63.9 ns in all (open)
-   * - hold, both modes, slow and fast corners
+     - +0.065 ns
+   * - hold, every mode and corner
      - 0 ns
-     - -0.043 ns on at most 3 endpoints (open)
+     - +0.029 ns
    * - core clock insertion, slow corner
      - 3.5 ns
-     - 4.193 ns (open)
+     - 2.696 ns (interface 1.465 ns)
    * - core clock skew, flops and SRAM clock pins
      - 0.6 ns
-     - 1.680 ns slow, 1.006 ns typical, 0.624 ns fast (open)
-   * - interface clock insertion and skew, slow corner
-     - 3.5 ns, 0.6 ns
-     - 1.397 ns, 0.253 ns
-   * - clock-pin slew, typical corner
-     - 150 ps
-     - 314 ps on 66 of 9,153 pins (open)
+     - 0.600 ns slow (open, by under 1 ps), 0.414 ns typical, 0.295 ns fast
    * - slew and capacitance, slow corner
      - Liberty's limits, 300 fF
-     - 44 pins over the slew limit (worst 3.714 ns against 2.507 ns), 43 over 300 fF (worst 524 fF) (open)
-   * - metal density, 800 um windows
-     - 25%
-     - under it on Metal2, Metal3 and Metal4 in 6, 4 and 2 of 36 windows (open)
+     - 2 pins over the slew limit (2.555 ns against 2.507 ns), 5 over 300 fF (worst 336.7 fF) (open)
    * - signal routing layers
      - Metal1 to Metal5
      - no signal wire above Metal5; sign-off counts the 35 ports on their TopMetal2 bond pads (open, a fault of the check)
-   * - antenna ratio at the SRAM pins, counting a diode only where it joins the gate
-     - 200
-     - 202.1 at two gates (open)
+   * - SRAM antenna diodes joined to their pin on Metal2 or below
+     - every diode
+     - 993 of 1,034 (open)
    * - hold buffers
      - 8% of the cell area
-     - 0.44% (348 buffers); the check's count disagrees with the repair logs' 254 (open)
+     - 0.34% (267 buffers)
    * - scan chains, shift simulation of the final netlist
      - every chain
      - 55 passed, 0 failed
 
-The clock figures come from ``runs/clock_report.txt``, at maximum RC for the
-slow corner and minimum RC for the fast one. The late end of the core skew is
-the 128 read registers of ``u_win0`` and ``u_win1`` (3.943 ns to 4.193 ns at
-the slow corner), whose clock gates' subtrees run round the ``u_win0`` SRAM.
-Every other core flop is clocked by 3.216 ns. The misses lie inside the chip,
-not at the ports: run 5 does not reach 135 MHz at the slow corner, and its
-hold misses do not depend on the clock rate.
+The clock figures come from the clock report of ``checks/clock_report.py``,
+at maximum RC for the slow corner and minimum RC for the fast one. The
+earliest core sink at the slow corner is the ``u_vec`` SRAM's clock pin, at
+2.096 ns. The open items lie inside the chip, not at the ports, and the port
+timing above was met in both modes.
