@@ -240,6 +240,38 @@ proc move_clock_pin {iterm net} {
     $iterm connect $net
 }
 
+# Delay an SRAM whose buffer's best tap is early
+# The taps within reach of the SRAM at the column's south end, next to the
+# clock pad, all arrive early: run 7 hung u_vec's buffer on a tap 0.144 ns
+# ahead of its target, and its clock pin arrived 0.45 ns before the other
+# SRAMs' after extraction, which set the core's skew at the slow corner
+# (0.600 ns). Buffers go in front of the SRAM buffer, beside it, one at a
+# time until the SRAM's clock pin arrives within the tolerance of its
+# target. Each SRAM's arrival is read from a new estimate, since moving a
+# clock pin leaves its net's estimate out of date (the pins read up to
+# 0.13 ns early without it).
+proc delay_sram_clock {block buffer pin target} {
+    set tolerance $::env(CTS_SRAM_DELAY_TOLERANCE)
+    estimate_parasitics -placement
+    set arrival [pin_arrival $pin]
+    set count 0
+    while {$arrival < $target - $tolerance && $count < $::env(CTS_SRAM_DELAY_MAX)} {
+        lassign [$buffer getLocation] x y
+        set name [$buffer getName]_delay_$count
+        insert_buffer -buffer_cell $::env(CTS_SRAM_DELAY_BUF) -load_pins [get_pins [$buffer getName]/A] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name $name -net_name ${name}_net
+        [[$buffer findITerm A] getNet] setSigType CLOCK
+        estimate_parasitics -placement
+        set arrival [pin_arrival $pin]
+        incr count
+    }
+    if {$arrival < $target - $tolerance} {
+        error "cts: $pin at [format %.3f $arrival] ns after $count delay buffers, target [format %.3f $target]"
+    }
+    puts "cts: $pin at [format %.3f $arrival] ns for [format %.3f $target] behind $count delay buffers"
+}
+
 proc rebalance_sram_clocks {block srams lead reach} {
     set arrivals [dict create]
     foreach cell [all_registers -clock core_clk -cells] {
@@ -292,6 +324,7 @@ proc rebalance_sram_clocks {block srams lead reach} {
         lassign [best_tap [register_taps $block] $x $y $target $reach [channel_band $srams $x $y]] tap arrival
         move_clock_pin [$buffer findITerm A] $tap
         puts "cts: [$buffer getName] to [$tap getName], arrival [format %.3f $arrival] ns for [format %.3f $target]"
+        delay_sram_clock $block $buffer [$sram getName]/A_CLK [expr {$mean - $lead}]
     }
 
     # Remove the buffers left without loads

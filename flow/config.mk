@@ -51,6 +51,8 @@ export BUSHLARK_PAD_LENGTH = 180
 export BUSHLARK_BONDPAD = 70
 export BUSHLARK_SEALRING = 70
 export BUSHLARK_CORE_MARGIN = 40
+# Width of the core grid's Metal5 straps, in um
+export BUSHLARK_M5_STRAP_WIDTH = 1.6
 export PLACE_SITE = CoreSite
 
 # SRAM column
@@ -89,6 +91,9 @@ export BUSHLARK_ECO_SETUP_MARGIN = 0.05
 export BUSHLARK_REPAIR_TNS = 20
 export BUSHLARK_REPAIR_PASSES = 100
 export BUSHLARK_REBUFFER_CHAIN = 6
+# The ECO splits each net that extraction puts within 10% of a capacitance
+# or slew limit with one buffer halfway along its run.
+export BUSHLARK_ECO_SPLIT_BUFFER = sg13g2_buf_4
 
 # Clock tree
 # Leaves of 8 sinks at most, for Liberty's fanout limit of 8.
@@ -100,6 +105,11 @@ export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SRAM_BUF = sg13g2_buf_8
 export CTS_SRAM_LEAD = 0.15
 export CTS_TAP_REACH = 900
+# An SRAM buffer whose best tap arrives early gets buffers in front of it,
+# up to the limit, until it is within the tolerance of its target.
+export CTS_SRAM_DELAY_BUF = sg13g2_buf_2
+export CTS_SRAM_DELAY_TOLERANCE = 0.0
+export CTS_SRAM_DELAY_MAX = 6
 export BUSHLARK_HOLD_MARGIN = 0.05
 
 # Routing

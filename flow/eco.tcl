@@ -51,26 +51,134 @@ set pins_before [net_pins $block]
 # sign-off counts it only as capacitance. On run 7 every one of the eight
 # nets over that limit was over it by its diodes, and the ECO split them with
 # buf_1 fanout buffers, which cost the worst path 0.5 ns once routed.
+# Each diode stands beside the pin that it protects, its nearest load, and
+# goes back onto that pin's net, which repair may have moved behind a buffer.
+proc nearest_load {diode net} {
+    lassign [[$diode getInst] getLocation] x y
+    set best {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $diode} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        set box [$iterm getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $iterm]
+        }
+    }
+    return [lindex $best 1]
+}
+
 set diodes {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
     set iterm [$inst findITerm A]
-    if {[$iterm getNet] eq "NULL"} continue
-    lappend diodes [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lappend diodes [list $iterm $net [nearest_load $iterm $net]]
+}
+foreach diode $diodes {
+    [lindex $diode 0] disconnect
 }
 puts "eco: [llength $diodes] antenna diodes set aside for the repair"
+
+# Drivers near their capacitance or slew limit, as extracted
+# Returns the nets whose driver or a load is within the margin of its
+# Liberty limit at the slow corner, read from the timer's report of the worst
+# pins. Pads, whose limits the board load exceeds by design, and clock nets
+# are left out.
+proc near_limit_nets {margin count} {
+    sta::redirect_string_begin
+    report_check_types -max_capacitance -max_slew -max_count $count -corner slow -no_line_splits
+    set text [sta::redirect_string_end]
+    set nets [dict create]
+    set read 0
+    foreach line [split $text "\n"] {
+        if {[llength $line] != 4 && [llength $line] != 5} continue
+        lassign $line pin limit value slack
+        if {![string is double -strict $limit] || ![string is double -strict $value]} continue
+        incr read
+        if {$value <= $limit * (1.0 - $margin)} continue
+        set db_pin [sta::sta_to_db_pin [get_pins $pin]]
+        if {$db_pin eq "NULL"} continue
+        if {[string match sg13g2_IOPad* [[[$db_pin getInst] getMaster] getName]]} continue
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        dict set nets [$net getName] $net
+    }
+    if {$read == 0} {
+        error "eco: no pin read from the capacitance and slew report"
+    }
+    return [dict values $nets]
+}
+
+# Split a net at the middle of its long run
+# repair_design buffers a net along its Steiner tree, but nets east of the
+# window SRAMs route round congestion at up to twice that length (run 7:
+# u_core.load_data[7], 1,560 um routed across a 54 by 627 um box, 0.34 pF),
+# so it finds them over the limit and leaves them. Loads within a third of
+# the farthest load's distance stay on the driver; a buffer placed halfway
+# to the others' centre drives them, so that each half carries about half
+# the wire.
+proc split_net {net index cell} {
+    set driver {}
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver $iterm
+        } elseif {[$iterm isInputSignal]} {
+            lappend loads $iterm
+        }
+    }
+    if {$driver eq "" || [llength $loads] == 0} {
+        return 0
+    }
+    lassign [[$driver getInst] getLocation] x0 y0
+    set far_distance 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        set far_distance [expr {max($far_distance, abs($x - $x0) + abs($y - $y0))}]
+    }
+    set far {}
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        if {abs($x - $x0) + abs($y - $y0) < $far_distance / 3.0} continue
+        lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {($x0 + $sum_x / [llength $far]) / 2}]]
+    set y [ord::dbu_to_microns [expr {($y0 + $sum_y / [llength $far]) / 2}]]
+    insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $far \
+        -location [list $x $y] -buffer_name eco_split_$index -net_name eco_split_net_$index
+    puts "eco: [$net getName] split, [llength $far] of [llength $loads] loads behind eco_split_$index at ([format %.1f $x], [format %.1f $y]) um, [format %.0f [ord::dbu_to_microns $far_distance]] um to the farthest"
+    return 1
+}
 
 # Repair on the extracted parasitics
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
+set split 0
+foreach net [near_limit_nets 0.10 400] {
+    incr split [split_net $net $split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
+}
+puts "eco: $split nets split at the middle of their run"
 repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+set moved 0
 foreach diode $diodes {
-    lassign $diode iterm net
+    lassign $diode iterm net protected
+    if {$protected ne "" && [$protected getNet] ne "NULL"} {
+        if {[$protected getNet] ne $net} {
+            incr moved
+        }
+        set net [$protected getNet]
+    }
     $iterm connect $net
 }
+puts "eco: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
 set changed [legalise_changed $block $masters]
 check_placement -verbose
 

@@ -25,10 +25,19 @@ add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spaci
     -core_offsets {4.5 4.5} -connect_to_pads
 
 # Rails and straps over the cells
+# Metal1 rails under the cells; straps on TopMetal1 (upright) and TopMetal2,
+# a VDD and a VSS strap in every 75.6 um; and straps on Metal5, which runs
+# across, one in every 75.6 um, VDD and VSS by turns, joined to TopMetal1
+# where they cross it. The SRAMs' own grid replaces them over the SRAMs. A
+# Metal5 strap and its spacing take 5 of the 180 Metal5 tracks in 75.6 um,
+# where the channels' nets leave on Metal3 and Metal5.
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 2.2 -pitch 75.6 -offset 13.6 -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5 -width $::env(BUSHLARK_M5_STRAP_WIDTH) \
+    -pitch 151.2 -offset 51.4 -extend_to_core_ring
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # Metal5 straps across the SRAMs' Metal4 supply pins
