@@ -579,7 +579,10 @@ taken off the clock while the register tree is built, in leaves of at most
 eight sinks. Each SRAM then gets its own ``sg13g2_buf_8`` in the channel
 beside its clock pin. That buffer and the SRAM's read clock gate are each
 moved onto the register-tree net whose arrival puts their sinks at the
-flops' mean, the SRAM 0.15 ns ahead. The interface
+flops' mean, the SRAM 0.15 ns ahead. Where the nearest taps all arrive
+early, as at the column's south end next to the clock pad, ``sg13g2_buf_2``
+delay buffers go in front of the SRAM's buffer, one at a time, until its
+clock pin reaches that arrival on a new estimate. The interface
 tree stays short at the pad-side registers. Insertion from each clock pad is
 at most 3.5 ns, skew at most 0.6 ns across the flops and SRAM clock pins of
 each domain, and hold buffers stay under 8% of the cell area.
@@ -591,8 +594,11 @@ A ring on TopMetal1 and TopMetal2, 10 um wide on each, is fed by the four
 core supply pairs. The kit's grid generator joins it to the pad ring on the
 west and east sides, and the flow draws its own straps to the north and
 south supply pads. Over the cells, the Metal1 rails join straps 2.2 um wide
-at a 75.6 um pitch on TopMetal1 and TopMetal2. Metal5 straps, 3 um wide at a
-15 um pitch, lie only over the SRAMs, where they cross each SRAM's Metal4
+on TopMetal1 (upright) and TopMetal2 (across), a VDD and a VSS strap in
+every 75.6 um. Straps 1.6 um wide on Metal5 run across, one in every
+75.6 um, VDD and VSS by turns, and join TopMetal1 where they cross it; each
+takes 5 of the 180 Metal5 tracks in that span. Over each SRAM, Metal5 straps
+3 um wide at a 15 um pitch take their place and cross the SRAM's Metal4
 supply pins. Signals use Metal1 to Metal5.
 Static IR drop is at most 3% of the supply on each rail, fed from the supply
 pads. The chip is one flat level, so the whole 3% belongs to it.

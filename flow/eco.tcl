@@ -7,7 +7,9 @@
 # setup and hold repair edit the netlist, and only new and resized cells are
 # legalised. The wires of every net whose pins changed, or that reaches a new
 # or resized cell, are removed and those nets routed again; antennas are
-# repaired as in the antenna stage and the rows are filled again.
+# repaired as in the antenna stage and the rows are filled again. The routed
+# result is then extracted again, and nets that it puts near a capacitance
+# or slew limit are split and routed once more.
 
 source flow/common.tcl
 source flow/extract.tcl
@@ -19,12 +21,14 @@ set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 regsub {\.odb\.partial$} [file tail $::env(STAGE_OUTPUT)] {} stage
 
-# Extract the input database in a child session
-set prefix $::env(FLOW_DIR)/${stage}_input
-set ::env(EXTRACT_PREFIX) $prefix
-exec openroad -no_init -exit -threads $::env(NUM_CORES) \
-    flow/extract_db.tcl >@ stdout 2>@ stderr
-read_corner_spefs [dict create slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
+# Extract a database in a child session and annotate this one
+proc extract_in_child {input prefix} {
+    exec env STAGE_INPUT=$input EXTRACT_PREFIX=$prefix \
+        openroad -no_init -exit -threads $::env(NUM_CORES) \
+        flow/extract_db.tcl >@ stdout 2>@ stderr
+    read_corner_spefs [dict create slow ${prefix}_slow.spef fast ${prefix}_fast.spef]
+}
+extract_in_child $::env(STAGE_INPUT) $::env(FLOW_DIR)/${stage}_input
 report_stage_timing ${stage}_before
 report_stage_figures ${stage}_before
 
@@ -41,10 +45,6 @@ proc net_pins {block} {
     }
     return $pins
 }
-
-remove_fillers
-set masters [cell_masters $block]
-set pins_before [net_pins $block]
 
 # Take the antenna diodes off their nets during repair
 # Repair counts a diode as a load against the fanout limit of 8, where
@@ -68,18 +68,36 @@ proc nearest_load {diode net} {
     return [lindex $best 1]
 }
 
-set diodes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-    set iterm [$inst findITerm A]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    lappend diodes [list $iterm $net [nearest_load $iterm $net]]
+proc set_diodes_aside {block} {
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set iterm [$inst findITerm A]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend diodes [list $iterm $net [nearest_load $iterm $net]]
+    }
+    foreach diode $diodes {
+        [lindex $diode 0] disconnect
+    }
+    puts "eco: [llength $diodes] antenna diodes set aside for the repair"
+    return $diodes
 }
-foreach diode $diodes {
-    [lindex $diode 0] disconnect
+
+proc restore_diodes {diodes} {
+    set moved 0
+    foreach diode $diodes {
+        lassign $diode iterm net protected
+        if {$protected ne "" && [$protected getNet] ne "NULL"} {
+            if {[$protected getNet] ne $net} {
+                incr moved
+            }
+            set net [$protected getNet]
+        }
+        $iterm connect $net
+    }
+    puts "eco: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
 }
-puts "eco: [llength $diodes] antenna diodes set aside for the repair"
 
 # Drivers near their capacitance or slew limit, as extracted
 # Returns the nets whose driver or a load is within the margin of its
@@ -103,6 +121,7 @@ proc near_limit_nets {margin count} {
         if {[string match sg13g2_IOPad* [[[$db_pin getInst] getMaster] getName]]} continue
         set net [$db_pin getNet]
         if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        puts "eco: [$net getName] near its limit at $pin, [format %.3f $value] of [format %.3f $limit]"
         dict set nets [$net getName] $net
     }
     if {$read == 0} {
@@ -119,7 +138,7 @@ proc near_limit_nets {margin count} {
 # the farthest load's distance stay on the driver; a buffer placed halfway
 # to the others' centre drives them, so that each half carries about half
 # the wire.
-proc split_net {net index cell} {
+proc split_net {net name cell} {
     set driver {}
     set loads {}
     foreach iterm [$net getITerms] {
@@ -151,107 +170,135 @@ proc split_net {net index cell} {
     set x [ord::dbu_to_microns [expr {($x0 + $sum_x / [llength $far]) / 2}]]
     set y [ord::dbu_to_microns [expr {($y0 + $sum_y / [llength $far]) / 2}]]
     insert_buffer -buffer_cell $cell -net [get_nets [$net getName]] -load_pins $far \
-        -location [list $x $y] -buffer_name eco_split_$index -net_name eco_split_net_$index
-    puts "eco: [$net getName] split, [llength $far] of [llength $loads] loads behind eco_split_$index at ([format %.1f $x], [format %.1f $y]) um, [format %.0f [ord::dbu_to_microns $far_distance]] um to the farthest"
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts "eco: [$net getName] split, [llength $far] of [llength $loads] loads behind $name at ([format %.1f $x], [format %.1f $y]) um, [format %.0f [ord::dbu_to_microns $far_distance]] um to the farthest"
     return 1
 }
 
-# Repair on the extracted parasitics
-global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
-set split 0
-foreach net [near_limit_nets 0.10 400] {
-    incr split [split_net $net $split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
-}
-puts "eco: $split nets split at the middle of their run"
-repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
-    -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
-repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
-set moved 0
-foreach diode $diodes {
-    lassign $diode iterm net protected
-    if {$protected ne "" && [$protected getNet] ne "NULL"} {
-        if {[$protected getNet] ne $net} {
-            incr moved
-        }
-        set net [$protected getNet]
+proc split_near_limit {margin prefix} {
+    set split 0
+    foreach net [near_limit_nets $margin 400] {
+        incr split [split_net $net ${prefix}_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
     }
-    $iterm connect $net
+    puts "eco: $split nets split at the middle of their run"
+    return $split
 }
-puts "eco: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
-set changed [legalise_changed $block $masters]
-check_placement -verbose
 
-# Route the changed nets
+# Legalise the changed cells and route the changed nets
 # The router gives back a changed net's tracks only while its old wire
 # exists, and then removes that wire itself. A wire removed earlier stays in
 # the router's capacity as blockage and can leave a net round an SRAM end
-# without a path (GRT-0183).
-global_route -end_incremental -allow_congestion \
-    -congestion_report_file $::env(FLOW_DIR)/reports/${stage}_congestion.rpt
+# without a path (GRT-0183). So the global router routes first, and then the
+# wires of nets whose pins changed, or that reach a new or resized cell, are
+# removed for the detailed router. Antennas on the new wires are repaired as
+# in the antenna stage.
+proc route_changes {block masters pins_before stage} {
+    set changed [legalise_changed $block $masters]
+    check_placement -verbose
+    global_route -end_incremental -allow_congestion \
+        -congestion_report_file $::env(FLOW_DIR)/reports/${stage}_congestion.rpt
 
-# Remove the wires of nets whose pins changed, or that reach a new or
-# resized cell
-set touched_cells [dict create]
-foreach name $changed {
-    dict set touched_cells $name 1
-}
-set pins_after [net_pins $block]
-set rerouted 0
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set name [$net getName]
-    set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
-    if {!$touched} {
-        foreach iterm [$net getITerms] {
-            if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
-                set touched 1
-                break
+    set touched_cells [dict create]
+    foreach name $changed {
+        dict set touched_cells $name 1
+    }
+    set pins_after [net_pins $block]
+    set rerouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set name [$net getName]
+        set touched [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [dict get $pins_after $name]}]
+        if {!$touched} {
+            foreach iterm [$net getITerms] {
+                if {[dict exists $touched_cells [[$iterm getInst] getName]]} {
+                    set touched 1
+                    break
+                }
             }
         }
-    }
-    if {$touched} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+        if {$touched} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+            incr rerouted
         }
-        incr rerouted
     }
-}
-puts "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
+    puts "eco: [llength $changed] new or resized cells, $rerouted nets to route again"
 
-# Fill and route
-filler_placement $::env(FILL_CELLS)
-global_connect
-detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-    -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
-
-# Antennas on the new wires, as in the antenna stage
-set rounds 0
-set antennas [check_antennas]
-puts "eco: $antennas nets over the antenna ratio after routing"
-while {$antennas > 0 && $rounds < 3} {
-    incr rounds
-    remove_fillers
-    set masters [cell_masters $block]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
-    legalise_changed $block $masters
     filler_placement $::env(FILL_CELLS)
     global_connect
     detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
         -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
+
+    set rounds 0
     set antennas [check_antennas]
-    puts "eco: antenna round $rounds, $antennas nets over the ratio"
+    puts "eco: $antennas nets over the antenna ratio after routing"
+    while {$antennas > 0 && $rounds < 3} {
+        incr rounds
+        remove_fillers
+        set masters [cell_masters $block]
+        repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 30
+        legalise_changed $block $masters
+        filler_placement $::env(FILL_CELLS)
+        global_connect
+        detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+            -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
+        set antennas [check_antennas]
+        puts "eco: antenna round $rounds, $antennas nets over the ratio"
+    }
+    check_placement -verbose
+    return [list [llength $changed] $rerouted $antennas]
 }
-check_placement -verbose
+
+# First round: repair on the extracted parasitics
+remove_fillers
+set masters [cell_masters $block]
+set pins_before [net_pins $block]
+set diodes [set_diodes_aside $block]
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+split_near_limit 0.10 eco_split
+repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
+    -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
+repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+restore_diodes $diodes
+lassign [route_changes $block $masters $pins_before $stage] changed rerouted antennas
+
+# Second round: extract the routed result and split what it puts near a
+# limit
+# Routing round the congestion east of the window SRAMs can lengthen a net
+# that the first round did not touch, or a new one. On run 7's database the
+# first round alone left u_win2 and u_win3's A_DIN[31] at a 0.65 ns slew
+# (limit 0.6 ns), read at 0.49 ns before it, behind a new hold buffer.
+write_db $::env(FLOW_DIR)/${stage}_check.odb
+extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
+file delete $::env(FLOW_DIR)/${stage}_check.odb
+set near [near_limit_nets $::env(BUSHLARK_ECO_CHECK_MARGIN) 400]
+set split 0
+if {[llength $near]} {
+    remove_fillers
+    set masters [cell_masters $block]
+    set pins_before [net_pins $block]
+    set diodes [set_diodes_aside $block]
+    global_route -start_incremental
+    foreach net $near {
+        incr split [split_net $net eco_check_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
+    }
+    restore_diodes $diodes
+    lassign [route_changes $block $masters $pins_before $stage] changed2 rerouted2 antennas
+    incr changed $changed2
+    incr rerouted $rerouted2
+}
+puts "eco: $split nets split after the check"
 set violations [detailed_route_num_drvs]
 set routed [design_is_routed]
 puts "eco: router violations $violations, antenna nets $antennas, routed $routed"
 
 # Slack after the ECO is read at the final stage, from a new extraction, so
 # this report gives counts only
-set figures [dict create changed_cells [llength $changed] rerouted_nets $rerouted \
-    router_violations $violations antenna_nets $antennas routed $routed]
+set figures [dict create changed_cells $changed rerouted_nets $rerouted \
+    checked_splits $split router_violations $violations antenna_nets $antennas routed $routed]
 set report [open $::env(FLOW_DIR)/reports/$stage.rpt w]
 dict for {key value} $figures {
     puts $report "$key $value"
