@@ -92,10 +92,8 @@ export BUSHLARK_REPAIR_TNS = 20
 export BUSHLARK_REPAIR_PASSES = 100
 export BUSHLARK_REBUFFER_CHAIN = 6
 # The ECO splits each net that extraction puts within 10% of a capacitance
-# or slew limit with one buffer halfway along its run, and after routing,
-# extracted again, each net within the check margin.
+# or slew limit with one buffer halfway along its run.
 export BUSHLARK_ECO_SPLIT_BUFFER = sg13g2_buf_4
-export BUSHLARK_ECO_CHECK_MARGIN = 0.05
 
 # Clock tree
 # Leaves of 8 sinks at most, for Liberty's fanout limit of 8.

@@ -271,10 +271,12 @@ lassign [route_changes $block $masters $pins_before $stage] changed rerouted ant
 # that the first round did not touch, or a new one. On run 7's database the
 # first round alone left u_win2 and u_win3's A_DIN[31] at a 0.65 ns slew
 # (limit 0.6 ns), read at 0.49 ns before it, behind a new hold buffer.
+# The check splits each net within 5% of its limit.
+set check_margin 0.05
 write_db $::env(FLOW_DIR)/${stage}_check.odb
 extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
 file delete $::env(FLOW_DIR)/${stage}_check.odb
-set near [near_limit_nets $::env(BUSHLARK_ECO_CHECK_MARGIN) 400]
+set near [near_limit_nets $check_margin 400]
 set split 0
 if {[llength $near]} {
     remove_fillers
