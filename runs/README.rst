@@ -101,3 +101,25 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,271,521
      - :doc:`run07_channels`
+   * - 7r
+     - a139104 (run 7's flow), clean checkout
+     - ``make signoff`` from an empty build folder
+     - +0.065 (sign-off)
+     - 0
+     - +0.029 (sign-off, all corners)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,271,521
+     - :doc:`run08_release` (equal to run 7)
+   * - 8
+     - d2f9fa1, clean checkout (release 1.0)
+     - ``make signoff`` from an empty build folder: GDS, views, whole
+       ``signoff run``, own checks; then ``--record``, ``--release`` and
+       ``make handoff``
+     - +0.132 (sign-off)
+     - 0
+     - +0.0018 (sign-off, fast)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,272,633
+     - :doc:`run08_release`

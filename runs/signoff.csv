@@ -1,16 +1,16 @@
 name,figure,value
 bushlark,bench_mb_cycles,2562
 bushlark,bench_record_latency,3046
-bushlark,cell_area_um2,1.27152e+06
+bushlark,cell_area_um2,1.27263e+06
 bushlark,core_area_um2,3.11232e+06
 bushlark,die_area_um2,6.18517e+06
-bushlark,excepted_endpoints,1730
+bushlark,excepted_endpoints,1732
 bushlark,exceptions,16
-bushlark,hold_slack_ns,0.029418
+bushlark,hold_slack_ns,0.001842
 bushlark,max_delays_ns,7.407
 bushlark,period_ns,7.407
-bushlark,power_mw,126.794
-bushlark,setup_slack_ns,0.064889
+bushlark,power_mw,126.833
+bushlark,setup_slack_ns,0.132044
 bushlark,synth_cells,123697
-bushlark,timed_endpoints,39318
-bushlark,wire_length_um,4.30516e+06
+bushlark,timed_endpoints,39319
+bushlark,wire_length_um,4.30529e+06

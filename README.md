@@ -9,75 +9,96 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die with seal ring and fill (run 7): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
+![Routed die with seal ring and fill (run 8, release 1.0): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
 
-The design is not signed off. Run 7, the flow of commit 0de4b64, took it to
-a GDS with seal ring and fill, and the whole `signoff run` on it gave
-`SIGNOFF OPEN`: 27 checks pass, among them setup and hold in both modes at
-all three corners, clocks, DRC, LVS, equivalence, gate simulation, crossings,
-IR drop and power. Two are open: `electrical`, with 2 pins over the slew
-limit and 5 over 300 fF at the slow corner, and the `top_layer` item, which
-counts the ports on their bond pads (a `tool:` row; the own check of the
-routed wires passes). Of the own checks, the clock report misses the core
-skew limit at the slow corner by a fraction of a picosecond (0.600 ns), and
-40 of the 1,034 SRAM antenna diodes join their pin only above Metal2, and
-one no longer shares a net with its SRAM pin. The
-table says what is measured, with the commit and run of each figure.
-`signoff/pending` lists every known miss.
+The design is not signed off. Release 1.0 is run 8: `make signoff` from a
+clean checkout of commit d2f9fa1 with an empty build folder, taken from
+synthesis to a GDS with seal ring and fill, the hand-off views, the whole
+`signoff run` and the own checks (`runs/run08_release.rst`). Its recorded
+sign-off run gives `SIGNOFF OPEN` (see Release 1.0 below): setup and hold in
+both modes at all three corners, clocks, DRC, LVS, equivalence, gate
+simulation, crossings, antennas, IR drop and power pass. Two sign-off items
+are open: `electrical`, with one pin at 321.5 fF against 300 fF at the slow
+corner, and the `top_layer` item, which counts the ports on their bond pads
+(a `tool:` row; the own check of the routed wires passes). Of the own
+checks, only the SRAM diode joins fail: 44 of the 1,034 SRAM antenna diodes
+join their pin only above Metal2, and one no longer shares a net with its
+SRAM pin. The table says what is measured, with the commit and run of each
+figure. `signoff/pending` lists every known miss.
 
 ## Targets and results
 
-Run 7 is the flow of commit 0de4b64 (`runs/run07_channels.rst`). Its
-sign-off figures come from the whole `signoff run` recorded in
-`runs/signoff.csv`, and its own-check figures from `make own-checks` on the
-same build.
+Run 8 is the flow of commit d2f9fa1 on 8 threads. Its sign-off figures come
+from the whole `signoff run` recorded in `runs/signoff.csv`, and its
+own-check figures from the own checks of the same `make signoff`.
 
 | target | specification | measured | commit, run | status |
 | --- | --- | --- | --- | --- |
-| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 0de4b64, run 7 sign-off, bench `workload` | met on RTL |
-| record latency after its last reference word | at most 10,800 cycles | 3,046 | 0de4b64, run 7 sign-off, bench `workload` | met on RTL |
-| testbench on the RTL | all pass | all pass | run 7 sign-off, `bench` | met |
-| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass | run 7 sign-off, `mutants`, `coverage` | met |
-| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 7 sign-off | met |
-| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 7 sign-off, `goals`; floorplan check | met |
-| starting utilization | 52% | 52.13% | run 7, floorplan check | met |
-| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 7, floorplan check | met |
-| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 7 sign-off, `goals` | met |
-| global route overflow | none | 0 | run 7 | met |
-| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 7 sign-off | met |
-| SRAM antenna diodes joined on Metal2 or below | every diode | 993 of 1,034; 40 only through a higher metal, 1 off its pin's net | run 7, `flow/diode_join.py` on the final database | open |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 7, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
-| setup, every mode and corner | WNS at least 0 | +0.065 ns | run 7 sign-off, `slack` | met |
-| hold, every mode and corner | WNS at least 0 | +0.029 ns | run 7 sign-off, `slack` | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.696 ns, interface 1.465 ns, at slow | run 7, `checks/clock_report.py` | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.600 ns slow (fails by under 1 ps), 0.414 ns typical, 0.295 ns fast; interface 0.329 ns slow | run 7, `checks/clock_report.py` | open (slow) |
-| clock-pin slew at typical | at most 150 ps | pass | run 7 sign-off, `clocks` | met |
-| slew and capacitance | Liberty's limits, 300 fF | 2 pins over the slew limit (2.555 ns against 2.507 ns) and 5 over 300 fF (worst 336.7 fF) at slow | run 7 sign-off, `electrical` | open |
-| hold buffers | under 8% of cell area | 267 buffers, 0.34% | run 7, `checks/hold_share.py` | met |
-| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 7, `checks/scan_shift.py` | met |
-| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 7, `checks/xprop_reset.py` | met |
-| static IR drop per rail | at most 3% | 0.95% (11.5 mV) on VDD and VSS | run 7 sign-off, `ir` | met |
-| power at the workload | reported | 126.8 mW at typical | run 7 sign-off, `power` | reported |
-| LVS | clean | pass | run 7 sign-off, `lvs` | met |
-| DRC, metal density included | clean, no waiver | pass | run 7 sign-off, `drc` | met |
+| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | d2f9fa1, run 8 sign-off, bench `workload` | met on RTL |
+| record latency after its last reference word | at most 10,800 cycles | 3,046 | d2f9fa1, run 8 sign-off, bench `workload` | met on RTL |
+| testbench on the RTL | all pass | all pass | run 8 sign-off, `bench` | met |
+| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, lines 99.9%, branches 99.1%) | run 8 sign-off, `mutants`, `coverage` | met |
+| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 8 sign-off | met |
+| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 8 sign-off, `goals`; floorplan check | met |
+| starting utilization | 52% | 52.13% | run 8, floorplan check | met |
+| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 8, floorplan check | met |
+| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 8 sign-off, `goals` | met |
+| global route overflow | none | 0 | run 8 | met |
+| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 8 sign-off | met |
+| SRAM antenna diodes joined on Metal2 or below | every diode | 989 of 1,034; 44 only through a higher metal, 1 off its pin's net | run 8, `flow/diode_join.py` on the final database | open |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 8, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
+| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | d2f9fa1, `flow/pdn.tcl`; run 8 sign-off `grid` | met |
+| setup, every mode and corner | WNS at least 0 | +0.132 ns | run 8 sign-off, `slack` | met |
+| hold, every mode and corner | WNS at least 0 | +0.0018 ns (fast corner) | run 8 sign-off, `slack` | met |
+| clock insertion from each pad | at most 3.5 ns | core 2.680 ns, interface 1.463 ns, at slow | run 8, `checks/clock_report.py` | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.575 ns slow, 0.383 ns typical, 0.272 ns fast; interface 0.332 ns slow | run 8, `checks/clock_report.py` | met |
+| clock-pin slew at typical | at most 150 ps | 91.5 ps | run 8 sign-off, `clocks` | met |
+| slew and capacitance | Liberty's limits, 300 fF | no slew pin over; 1 pin over 300 fF at slow (321.5 fF) | run 8 sign-off, `electrical` | open |
+| hold buffers | under 8% of cell area | 253 buffers, 0.32% | run 8, `checks/hold_share.py` | met |
+| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 8, `checks/scan_shift.py` | met |
+| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 8, `checks/xprop_reset.py` | met |
+| static IR drop per rail | at most 3% | 0.94% (11.3 mV) | run 8 sign-off, `ir` | met |
+| power at the workload | reported | 126.8 mW at typical | run 8 sign-off, `power` | reported |
+| LVS | clean | pass | run 8 sign-off, `lvs` | met |
+| DRC, metal density included | clean, no waiver | pass | run 8 sign-off, `drc` | met |
 
 ## Open items
 
-- Core clock skew at the slow corner, 0.600 ns against 0.6 ns. The `u_vec`
-  SRAM's clock pin arrives at 2.096 ns, 0.45 ns ahead of the other SRAMs,
-  because its clock buffer's tap was chosen on placement estimates. Without
-  it the core's spread is about 0.45 ns.
-- Electrical, 2 slew and 5 capacitance pins at the slow corner. The ECO
-  repairs with the antenna diodes off their nets (repair counts them against
-  the fanout limit, sign-off does not), so it misses their capacitance.
-- SRAM antenna diodes: 40 join their pin only above Metal2 and one has left
-  its pin's net after repair. Drawing the joint before routing failed in
-  both ways tried (`runs/run07_channels.rst`).
-- `top_layer` is a `tool:` row: the item counts the ports on their bond pads.
-- The power grid has Metal5 straps only over the SRAMs, while the
-  requirements ask for a grid on Metal5 and both top metals. This was found
-  by reading the plan against the layout and has not been changed; IR drop
-  is 0.95%.
+- Electrical: one pin over 300 fF at the slow corner,
+  `u_core.u_win3.rdata[26]` Q at 321.5 fF. Its net runs 1,260 um from the
+  `u_win3` channel to the alignment and was rerouted longer round the
+  congestion east of the window SRAMs while the ECO routed nets near it,
+  though the ECO changed none of its pins (0.235 pF before the ECO, 0.315 pF
+  after).
+- SRAM antenna diodes: 44 join their pin only above Metal2, and
+  `sram_diode_689` has left its pin's net since repair at global route put a
+  buffer between them. Drawing the joint before routing failed in both ways
+  tried (`runs/run07_channels.rst`).
+- `top_layer` is a `tool:` row: the item counts the ports on their bond
+  pads.
+- Hold at the fast corner has 1.8 ps to spare, at `u_coef`'s `A_DIN[17]`.
+  The ECO's input missed hold at `u_win2` and `u_win3`'s address pins by
+  up to 0.073 ns (run 7: +0.004 ns), and the ECO's hold repair, with a
+  0.05 ns margin on its own extraction, left this much once the changed nets
+  were routed. Why the address pins lost their margin between the two runs
+  was not traced.
+
+## Release 1.0
+
+Release 1.0 is tagged `v1.0`. It is built from commit d2f9fa1 (run 8); the
+tagged commit adds only the run's records, pictures, pending list and
+documents. The recorded sign-off run of this build gives
+`SIGNOFF OPEN` (27 passed; open: `electrical`, `routing`), and the one
+`signoff run --release` gives `SIGNOFF FAIL` (28 passed; failed: `routing`,
+`electrical`), since a release allows no open item. The hand-off views come
+from `make handoff` on the same database; `runs/padlist.txt` and
+`runs/clock_report.txt` are copies of two of them. `signoff/pending` holds
+exactly this run's misses. Every sign-off run of this build also lists five
+surviving mutants (`mutants` passes at 90%, within its limit): numbers 6, 15 and 17
+among all mutants and 94 and 97 among the control mutants, in
+`packet_parser`, `current_loader`, the `u_cur1` read clock gate,
+`window_loader` and `intra_unit`. No test has yet been written to catch
+them.
 
 ## Using the repository
 
