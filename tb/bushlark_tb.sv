@@ -11,7 +11,7 @@ module bushlark_tb;
   localparam real SAMPLE_LEAD_NS = 0.05;
   localparam real EDGE_MARGIN_NS = 0.3;
   localparam int LATENCY_LIMIT = 10800;
-  localparam int MB_CYCLES_PLAN = 2700;
+  localparam int MB_CYCLES_LIMIT = 2700;
   localparam int STALL_CYCLES = 40000;
   localparam int PAUSE_CYCLES = 15200;
   localparam int HOLD_CYCLES = 30000;
@@ -721,13 +721,16 @@ module bushlark_tb;
       fail("no record pair inside a row to measure cycles per macroblock");
     mean = int'(steady_total / steady_pairs / core_period_ns);
     $display("bench: %0d record intervals inside rows, mean %0d core cycles per macroblock against %0d",
-             steady_pairs, mean, MB_CYCLES_PLAN);
+             steady_pairs, mean, MB_CYCLES_LIMIT);
     $display("bench: with the pair that ends each row, %0d intervals, mean %0d core cycles", all_pairs,
              int'(all_total / all_pairs / core_period_ns));
-    if (mean > MB_CYCLES_PLAN)
-      $display("bench: cycles per macroblock above the plan's %0d", MB_CYCLES_PLAN);
     $display("FIGURE mb_cycles %0d", mean);
     $display("FIGURE record_latency %0d", worst_latency);
+
+    // Fail a slow core here, because at full rate its records still meet the
+    // latency bound while the pixel port holds them back.
+    if (mean > MB_CYCLES_LIMIT)
+      fail($sformatf("%0d core cycles per macroblock inside rows, limit %0d", mean, MB_CYCLES_LIMIT));
   endtask
 
   // Stop a run that overstays

@@ -76,6 +76,17 @@ own-check figures from the own checks of the same `make signoff`.
   tried (`runs/run07_channels.rst`).
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
   pads.
+- Surviving mutants. Of the five that release 1.0's sign-off runs list,
+  number 94 (a window loader that writes every strip word) is caught since
+  the `workload` run fails above 2,700 core cycles a macroblock (it gives
+  2,760 there, 2,562 without it). Numbers 6, 17 and 97 cannot change an
+  output, by the RTL: the parser's slot lookup term is implied by the other
+  term, the `u_cur1` read register reloads the value it holds while the
+  SRAM is idle, and the intra unit's toggled address bit reaches only an
+  idle RAM. Checks of those conditions, added to scratch copies of the RTL,
+  never fired in the twelve bench runs. Number 15 changes only when
+  `pix_ready` rises, which the interface specification leaves free, so no
+  test can hold it without a new rule there.
 - Hold at the fast corner has 1.8 ps to spare, at `u_coef`'s `A_DIN[17]`.
   The ECO's input missed hold at `u_win2` and `u_win3`'s address pins by
   up to 0.073 ns (run 7: +0.004 ns), and the ECO's hold repair, with a
