@@ -202,3 +202,19 @@ diode's net and ``u_win1``'s ``A_DIN[50]``. The ECO's new diode handling
 cannot mend it, since the pin beside the diode is no longer on its net. The
 44 high joins are SRAM inputs and read-register gates whose diode stands 12
 to 21 um out, where the router reached the pin from Metal3 or Metal4.
+
+Tried after the release
+-----------------------
+
+A variant of the ECO's check was run on run 8's antenna-stage database, with
+the same settings otherwise: up to three checks, each on a new extraction,
+splitting the nets within 10% of a limit and repairing hold below the
+0.05 ns margin. The checks found 7, 13 and 9 nets near a limit and 6, 3 and
+1 hold endpoints, so the nets near a limit did not fall. Its final report
+read setup +0.131 ns and fast-corner hold +0.054 ns, with no capacitance pin
+over, but four SRAM input pins over their 0.6 ns slew limit (worst
+``u_win1``'s ``A_DIN[35]`` at 0.64 ns), each routed again after the last
+check. It was not adopted and did not go to sign-off. Each reroute in the
+congested area east of the window SRAMs lengthens a few nets that no check
+sees afterwards; the cure lies before routing, in that area's congestion or
+in buffering the long read and write nets of the SRAMs there.
