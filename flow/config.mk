@@ -91,8 +91,9 @@ export BUSHLARK_ECO_SETUP_MARGIN = 0.05
 export BUSHLARK_REPAIR_TNS = 20
 export BUSHLARK_REPAIR_PASSES = 100
 export BUSHLARK_REBUFFER_CHAIN = 6
-# The ECO splits each net that extraction puts within 10% of a capacitance
-# or slew limit with one buffer halfway along its run.
+# The ECO splits each net that extraction puts near a capacitance or slew
+# limit (within 25%, and within 10% after its reroute) with one buffer
+# halfway along its run.
 export BUSHLARK_ECO_SPLIT_BUFFER = sg13g2_buf_4
 
 # Clock tree

@@ -14,6 +14,7 @@
 source flow/common.tcl
 source flow/extract.tcl
 source flow/legalise.tcl
+source flow/sram_diodes.tcl
 read_stage_input
 set ::clock_tree_built 1
 read_stage_constraints
@@ -44,59 +45,6 @@ proc net_pins {block} {
         dict set pins [$net getName] [lsort $names]
     }
     return $pins
-}
-
-# Take the antenna diodes off their nets during repair
-# Repair counts a diode as a load against the fanout limit of 8, where
-# sign-off counts it only as capacitance. On run 7 every one of the eight
-# nets over that limit was over it by its diodes, and the ECO split them with
-# buf_1 fanout buffers, which cost the worst path 0.5 ns once routed.
-# Each diode stands beside the pin that it protects, its nearest load, and
-# goes back onto that pin's net, which repair may have moved behind a buffer.
-proc nearest_load {diode net} {
-    lassign [[$diode getInst] getLocation] x y
-    set best {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || $iterm eq $diode} continue
-        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-        set box [$iterm getBBox]
-        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
-        if {$best eq "" || $distance < [lindex $best 0]} {
-            set best [list $distance $iterm]
-        }
-    }
-    return [lindex $best 1]
-}
-
-proc set_diodes_aside {block} {
-    set diodes {}
-    foreach inst [$block getInsts] {
-        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
-        set iterm [$inst findITerm A]
-        set net [$iterm getNet]
-        if {$net eq "NULL"} continue
-        lappend diodes [list $iterm $net [nearest_load $iterm $net]]
-    }
-    foreach diode $diodes {
-        [lindex $diode 0] disconnect
-    }
-    puts "eco: [llength $diodes] antenna diodes set aside for the repair"
-    return $diodes
-}
-
-proc restore_diodes {diodes} {
-    set moved 0
-    foreach diode $diodes {
-        lassign $diode iterm net protected
-        if {$protected ne "" && [$protected getNet] ne "NULL"} {
-            if {[$protected getNet] ne $net} {
-                incr moved
-            }
-            set net [$protected getNet]
-        }
-        $iterm connect $net
-    }
-    puts "eco: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
 }
 
 # Drivers near their capacitance or slew limit, as extracted
@@ -177,7 +125,7 @@ proc split_net {net name cell} {
 
 proc split_near_limit {margin prefix} {
     set split 0
-    foreach net [near_limit_nets $margin 400] {
+    foreach net [near_limit_nets $margin 1000] {
         incr split [split_net $net ${prefix}_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
     }
     puts "eco: $split nets split at the middle of their run"
@@ -252,13 +200,16 @@ proc route_changes {block masters pins_before stage} {
 }
 
 # First round: repair on the extracted parasitics
+# Nets within 25% of a limit are split: the last reroute of run 8 took a
+# net from 0.255 to 0.315 pF (limit 0.3 pF), though none of its pins changed.
+set split_margin 0.25
 remove_fillers
 set masters [cell_masters $block]
 set pins_before [net_pins $block]
 set diodes [set_diodes_aside $block]
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-split_near_limit 0.10 eco_split
+split_near_limit $split_margin eco_split
 repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
@@ -271,12 +222,12 @@ lassign [route_changes $block $masters $pins_before $stage] changed rerouted ant
 # that the first round did not touch, or a new one. On run 7's database the
 # first round alone left u_win2 and u_win3's A_DIN[31] at a 0.65 ns slew
 # (limit 0.6 ns), read at 0.49 ns before it, behind a new hold buffer.
-# The check splits each net within 5% of its limit.
-set check_margin 0.05
+# The check splits each net within 10% of its limit.
+set check_margin 0.10
 write_db $::env(FLOW_DIR)/${stage}_check.odb
 extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
 file delete $::env(FLOW_DIR)/${stage}_check.odb
-set near [near_limit_nets $check_margin 400]
+set near [near_limit_nets $check_margin 1000]
 set split 0
 if {[llength $near]} {
     remove_fillers

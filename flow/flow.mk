@@ -108,7 +108,7 @@ $(eval $(call flow_stage,11_cts,clock_tree,10_repair,))
 $(eval $(call flow_stage,12_groute,global_route,11_cts,flow/sram_diodes.tcl,$(OPENROAD_GUI)))
 $(eval $(call flow_stage,13_droute,detail_route,12_groute,))
 $(eval $(call flow_stage,13_antenna,antenna,13_droute,flow/legalise.tcl))
-$(eval $(call flow_stage,13_eco,eco,13_antenna,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl))
+$(eval $(call flow_stage,13_eco,eco,13_antenna,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl flow/sram_diodes.tcl))
 $(eval $(call flow_stage,14_final,final,13_eco,flow/extract.tcl))
 
 # Layout views of the final database

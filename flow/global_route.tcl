@@ -65,13 +65,27 @@ puts "groute: congestion map in $::env(FLOW_DIR)/reports/congestion.png"
 # The routed wires are longer than the placement estimate, and fanout buffers
 # that repair chose at placement then drive up to 0.3 pF with 2 ns slews. The
 # touched nets are routed again incrementally.
+# The detailed router lengthens nets further. On run 8's database, the 104
+# register outputs within 25% of their 0.3 pF limit at the ECO's input read
+# a median of 1.09 and a 90th percentile of 1.38 times their global-route
+# estimate, and the 72 pins within 25% of the 2.51 ns slew limit 1.21 and
+# 2.01 times; repair at 10% margins had left them at 0.63 to 0.9 of the limit.
+# The margins below leave a net estimated at the limit's edge under it after
+# that detour; what is left over, the ECO splits.
+# Antenna diodes stay off their nets during repair, which would count them
+# as loads against the fanout limit, and go back onto the net of the pin
+# that each protects.
+set groute_cap_margin 35
+set groute_slew_margin 30
 estimate_parasitics -global_routing
 report_stage_timing 12_groute_before
+set diodes [set_diodes_aside $block]
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup -setup_margin $::env(BUSHLARK_GROUTE_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
 repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
+restore_diodes $diodes
 detailed_placement
 check_placement -verbose
 file delete -force $congestion

@@ -245,3 +245,57 @@ proc sram_diodes_insert {} {
     puts "sram_diodes: $count diodes, $inputs at SRAM inputs, $sinks at gates driven by SRAM outputs"
     return $count
 }
+
+# Take the antenna diodes off their nets during repair
+# Repair counts a diode as a load against the fanout limit of 8, where
+# sign-off counts it only as capacitance. On run 7 every one of the eight
+# nets over that limit was over it by its diodes, and the ECO split them with
+# buf_1 fanout buffers, which cost the worst path 0.5 ns once routed.
+# Each diode stands beside the pin that it protects, its nearest load, and
+# goes back onto that pin's net, which repair may have moved behind a buffer.
+proc nearest_load {diode net} {
+    lassign [[$diode getInst] getLocation] x y
+    set best {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || $iterm eq $diode} continue
+        if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+        set box [$iterm getBBox]
+        set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} {
+            set best [list $distance $iterm]
+        }
+    }
+    return [lindex $best 1]
+}
+
+proc set_diodes_aside {block} {
+    set diodes {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+        set iterm [$inst findITerm A]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        lappend diodes [list $iterm $net [nearest_load $iterm $net]]
+    }
+    foreach diode $diodes {
+        [lindex $diode 0] disconnect
+    }
+    puts "diodes: [llength $diodes] antenna diodes set aside for the repair"
+    return $diodes
+}
+
+proc restore_diodes {diodes} {
+    set moved 0
+    foreach diode $diodes {
+        lassign $diode iterm net protected
+        if {$protected ne "" && [$protected getNet] ne "NULL"} {
+            if {[$protected getNet] ne $net} {
+                incr moved
+            }
+            set net [$protected getNet]
+        }
+        $iterm connect $net
+    }
+    puts "diodes: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
+}
+
