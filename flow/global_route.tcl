@@ -79,8 +79,8 @@ set groute_cap_margin 35
 set groute_slew_margin 30
 estimate_parasitics -global_routing
 report_stage_timing 12_groute_before
-set diodes [set_diodes_aside $block]
 global_route -start_incremental
+set diodes [set_diodes_aside $block]
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup -setup_margin $::env(BUSHLARK_GROUTE_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
