@@ -226,63 +226,68 @@ def sram_side(block, diode):
     return best[1], best[0] / block.getDbUnitsPerMicron()
 
 
-parser = argparse.ArgumentParser(description="Layer through which each SRAM diode joins the pin that it protects")
-parser.add_argument("database", nargs="?", default="build/flow/14_final.odb")
-parser.add_argument("--list", type=int, default=20, help="high joins to list")
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Layer through which each SRAM diode joins the pin that it protects")
+    parser.add_argument("database", nargs="?", default="build/flow/14_final.odb")
+    parser.add_argument("--list", type=int, default=20, help="high joins to list")
+    args = parser.parse_args()
 
-# Read the database
-print("diode join: %s" % args.database, flush=True)
-if not os.path.isfile(args.database):
-    check("inputs", False, "no database %s" % args.database)
+    # Read the database
+    print("diode join: %s" % args.database, flush=True)
+    if not os.path.isfile(args.database):
+        check("inputs", False, "no database %s" % args.database)
+        finish()
+    database = odb.dbDatabase.create()
+    odb.read_db(database, args.database)
+    block = database.getChip().getBlock()
+    tech = database.getTech()
+    levels = {layer.getRoutingLevel(): layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
+    top_level = max(levels)
+
+    # Find the SRAM diodes
+    diodes = [inst for inst in block.getInsts() if DIODE_NAME.match(inst.getName())]
+    strays = [inst.getName() for inst in diodes if inst.getMaster().getName() != DIODE_MASTER]
+    check("SRAM diodes found", diodes and not strays,
+          "%d named sram_diode_<N>%s" % (len(diodes), ", not %s: %s" % (DIODE_MASTER, strays[:5]) if strays else ""))
+    if not diodes:
+        finish()
+
+    # Join each diode to its pin
+    pairs = protected_pins(block, diodes)
+    unpaired = [(diode.getName(), reason) for diode, iterm, reason in pairs if iterm is None]
+    check("each diode on a protected pin's net", not unpaired,
+          "%d of %d paired%s" % (len(pairs) - len(unpaired), len(pairs), ", unpaired: %s" % unpaired[:5] if unpaired else ""))
+    print("diode join: tracing %d joins through the routed wires" % (len(pairs) - len(unpaired)), flush=True)
+    tally = collections.Counter()
+    places = collections.Counter()
+    high = []
+    for diode, iterm, kind in pairs:
+        if iterm is None:
+            continue
+        net = diode.findITerm("A").getNet()
+        level = join_level(net, diode.findITerm("A"), iterm, top_level)
+        name = levels.get(level, "not joined")
+        tally[(kind, name)] += 1
+        if level is None or level > LOW_LEVEL:
+            sram, gap = sram_side(block, diode)
+            places[(kind, sram)] += 1
+            high.append((diode.getName(), kind, "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()),
+                         name, centre(iterm.getBBox()), centre(diode.getBBox()), gap))
+
+    # Report the joins by kind and layer
+    for (kind, name), count in sorted(tally.items()):
+        print("diode join: %-5s %-10s %d" % (kind, name, count), flush=True)
+    for (kind, sram), count in sorted(places.items()):
+        print("diode join: high %-5s near %s: %d" % (kind, sram, count), flush=True)
+    units = block.getDbUnitsPerMicron()
+    for name, kind, pin, layer, pin_at, diode_at, gap in high[:args.list]:
+        print("diode join: %s (%s) to %s through %s, pin at (%.2f, %.2f), diode at (%.2f, %.2f), %.1f um from the SRAM" % (
+            name, kind, pin, layer, pin_at[0] / units, pin_at[1] / units, diode_at[0] / units, diode_at[1] / units, gap), flush=True)
+    low = sum(count for (kind, name), count in tally.items() if name in [levels[level] for level in range(1, LOW_LEVEL + 1)])
+    check("joins on %s or below" % levels[LOW_LEVEL], not high and low > 0,
+          "%d low, %d through a higher metal or not joined" % (low, len(high)))
     finish()
-database = odb.dbDatabase.create()
-odb.read_db(database, args.database)
-block = database.getChip().getBlock()
-tech = database.getTech()
-levels = {layer.getRoutingLevel(): layer.getName() for layer in tech.getLayers() if layer.getType() == "ROUTING"}
-top_level = max(levels)
 
-# Find the SRAM diodes
-diodes = [inst for inst in block.getInsts() if DIODE_NAME.match(inst.getName())]
-strays = [inst.getName() for inst in diodes if inst.getMaster().getName() != DIODE_MASTER]
-check("SRAM diodes found", diodes and not strays,
-      "%d named sram_diode_<N>%s" % (len(diodes), ", not %s: %s" % (DIODE_MASTER, strays[:5]) if strays else ""))
-if not diodes:
-    finish()
 
-# Join each diode to its pin
-pairs = protected_pins(block, diodes)
-unpaired = [(diode.getName(), reason) for diode, iterm, reason in pairs if iterm is None]
-check("each diode on a protected pin's net", not unpaired,
-      "%d of %d paired%s" % (len(pairs) - len(unpaired), len(pairs), ", unpaired: %s" % unpaired[:5] if unpaired else ""))
-print("diode join: tracing %d joins through the routed wires" % (len(pairs) - len(unpaired)), flush=True)
-tally = collections.Counter()
-places = collections.Counter()
-high = []
-for diode, iterm, kind in pairs:
-    if iterm is None:
-        continue
-    net = diode.findITerm("A").getNet()
-    level = join_level(net, diode.findITerm("A"), iterm, top_level)
-    name = levels.get(level, "not joined")
-    tally[(kind, name)] += 1
-    if level is None or level > LOW_LEVEL:
-        sram, gap = sram_side(block, diode)
-        places[(kind, sram)] += 1
-        high.append((diode.getName(), kind, "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()),
-                     name, centre(iterm.getBBox()), centre(diode.getBBox()), gap))
-
-# Report the joins by kind and layer
-for (kind, name), count in sorted(tally.items()):
-    print("diode join: %-5s %-10s %d" % (kind, name, count), flush=True)
-for (kind, sram), count in sorted(places.items()):
-    print("diode join: high %-5s near %s: %d" % (kind, sram, count), flush=True)
-units = block.getDbUnitsPerMicron()
-for name, kind, pin, layer, pin_at, diode_at, gap in high[:args.list]:
-    print("diode join: %s (%s) to %s through %s, pin at (%.2f, %.2f), diode at (%.2f, %.2f), %.1f um from the SRAM" % (
-        name, kind, pin, layer, pin_at[0] / units, pin_at[1] / units, diode_at[0] / units, diode_at[1] / units, gap), flush=True)
-low = sum(count for (kind, name), count in tally.items() if name in [levels[level] for level in range(1, LOW_LEVEL + 1)])
-check("joins on %s or below" % levels[LOW_LEVEL], not high and low > 0,
-      "%d low, %d through a higher metal or not joined" % (low, len(high)))
-finish()
+if __name__ == "__main__":
+    main()

@@ -155,3 +155,11 @@ flow-ci: flow-checks
 # make flow-script SCRIPT=x.tcl STAGE_INPUT=db.odb [STAGE_OUTPUT=out.odb] FLOW_CPUS=8-11
 flow-script:
 	env STAGE_INPUT=$(STAGE_INPUT) STAGE_OUTPUT=$(STAGE_OUTPUT) $(OPENROAD_RUN) $(SCRIPT)
+
+# Trial, not a stage: Metal2 jumpers from the SRAM diodes that join their
+# pin only above Metal2 (flow/diode_wires.py)
+.PHONY: diode-wires-trial
+diode-wires-trial: $(FLOW_DIR)/13_eco.odb
+	@mkdir -p build/trial/reports
+	env STAGE_INPUT=$< STAGE_OUTPUT=build/trial/13_joins.odb FLOW_DIR=build/trial \
+		openroad -no_init -exit -python flow/diode_wires.py

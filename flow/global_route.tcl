@@ -72,15 +72,15 @@ puts "groute: congestion map in $::env(FLOW_DIR)/reports/congestion.png"
 # 2.01 times; repair at 10% margins had left them at 0.63 to 0.9 of the limit.
 # The margins below leave a net estimated at the limit's edge under it after
 # that detour; what is left over, the ECO splits.
-# Antenna diodes stay off their nets during repair, which would count them
-# as loads against the fanout limit, and go back onto the net of the pin
-# that each protects.
+# Repair may put a buffer between a diode and the pin that it protects, so
+# each diode then moves onto its pin's net. (Taking the diodes off their nets
+# for the repair, as the ECO does, stops the estimate here with EST-0104.)
 set groute_cap_margin 35
 set groute_slew_margin 30
 estimate_parasitics -global_routing
 report_stage_timing 12_groute_before
+set diodes [diode_pins $block]
 global_route -start_incremental
-set diodes [set_diodes_aside $block]
 repair_design -slew_margin $groute_slew_margin -cap_margin $groute_cap_margin
 repair_timing -setup -setup_margin $::env(BUSHLARK_GROUTE_SETUP_MARGIN) \
     -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)

@@ -268,7 +268,8 @@ proc nearest_load {diode net} {
     return [lindex $best 1]
 }
 
-proc set_diodes_aside {block} {
+# Each diode with its net and the pin that it protects
+proc diode_pins {block} {
     set diodes {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
@@ -277,6 +278,11 @@ proc set_diodes_aside {block} {
         if {$net eq "NULL"} continue
         lappend diodes [list $iterm $net [nearest_load $iterm $net]]
     }
+    return $diodes
+}
+
+proc set_diodes_aside {block} {
+    set diodes [diode_pins $block]
     foreach diode $diodes {
         [lindex $diode 0] disconnect
     }
@@ -284,6 +290,7 @@ proc set_diodes_aside {block} {
     return $diodes
 }
 
+# Put each diode on the net of the pin that it protects
 proc restore_diodes {diodes} {
     set moved 0
     foreach diode $diodes {
@@ -294,8 +301,12 @@ proc restore_diodes {diodes} {
             }
             set net [$protected getNet]
         }
-        $iterm connect $net
+        if {[$iterm getNet] ne "NULL" && [$iterm getNet] ne $net} {
+            $iterm disconnect
+        }
+        if {[$iterm getNet] eq "NULL"} {
+            $iterm connect $net
+        }
     }
-    puts "diodes: antenna diodes back on their nets, $moved onto the net that repair moved their pin to"
+    puts "diodes: antenna diodes on the nets of their pins, $moved moved to the net that repair put their pin on"
 }
-
