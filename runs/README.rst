@@ -123,3 +123,26 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,272,633
      - :doc:`run08_release`
+   * - 9
+     - 54a5fc8 (started at 508e5b4)
+     - ``make signoff``, restarted twice at global route (EST-0104); GDS,
+       views, whole ``signoff run``, own checks
+     - +0.121 (sign-off)
+     - 0
+     - +0.0040 (sign-off, fast)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,277,018
+     - :doc:`run09_margins`
+   * - 10
+     - 54a5fc8, clean checkout
+     - ``make signoff`` from an empty build folder: GDS, views, whole
+       ``signoff run``, own checks; then ``--record``, ``--release`` and
+       ``make handoff``
+     - +0.121 (sign-off)
+     - 0
+     - +0.0040 (sign-off, fast)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,277,018
+     - :doc:`run10_release`

@@ -9,71 +9,69 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die with seal ring and fill (run 8, release 1.0): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
+![Routed die with seal ring and fill (run 10): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
 
-The design is not signed off. Release 1.0 is run 8: `make signoff` from a
-clean checkout of commit d2f9fa1 with an empty build folder, taken from
-synthesis to a GDS with seal ring and fill, the hand-off views, the whole
-`signoff run` and the own checks (`runs/run08_release.rst`). Its recorded
-sign-off run gives `SIGNOFF OPEN` (see Release 1.0 below): setup and hold in
-both modes at all three corners, clocks, DRC, LVS, equivalence, gate
-simulation, crossings, antennas, IR drop and power pass. Two sign-off items
-are open: `electrical`, with one pin at 321.5 fF against 300 fF at the slow
-corner, and the `top_layer` item, which counts the ports on their bond pads
-(a `tool:` row; the own check of the routed wires passes). Of the own
-checks, only the SRAM diode joins fail: 44 of the 1,034 SRAM antenna diodes
-join their pin only above Metal2, and one no longer shares a net with its
-SRAM pin. The table says what is measured, with the commit and run of each
-figure. `signoff/pending` lists every known miss.
+The design is not signed off. The latest build is run 10: `make signoff`
+from a clean checkout of commit 54a5fc8 with an empty build folder, taken
+from synthesis to a GDS with seal ring and fill, the hand-off views, the
+whole `signoff run` and the own checks (`runs/run10_release.rst`). Its
+recorded sign-off run gives `SIGNOFF OPEN`: setup and hold in both modes at
+all three corners, clocks, slew and capacitance, DRC, LVS, equivalence, gate
+simulation, crossings, antennas, IR drop and power pass. The one open
+sign-off item is `top_layer`, which counts the ports on their bond pads (a
+`tool:` row; the own check of the routed wires passes). Of the own checks,
+only the SRAM diode joins fail: 39 of the 1,034 SRAM antenna diodes join
+their pin only above Metal2, after three ways of mending that missed. The
+table says what is measured, with the commit and run of each figure.
+`signoff/pending` lists every known miss. Release 1.0 (run 8, below) came
+before this build.
 
 ## Targets and results
 
-Run 8 is the flow of commit d2f9fa1 on 8 threads. Its sign-off figures come
+Run 10 is the flow of commit 54a5fc8 on 8 threads. Its sign-off figures come
 from the whole `signoff run` recorded in `runs/signoff.csv`, and its
 own-check figures from the own checks of the same `make signoff`.
 
 | target | specification | measured | commit, run | status |
 | --- | --- | --- | --- | --- |
-| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | d2f9fa1, run 8 sign-off, bench `workload` | met on RTL |
-| record latency after its last reference word | at most 10,800 cycles | 3,046 | d2f9fa1, run 8 sign-off, bench `workload` | met on RTL |
-| testbench on the RTL | all pass | all pass | run 8 sign-off, `bench` | met |
-| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, lines 99.9%, branches 99.1%) | run 8 sign-off, `mutants`, `coverage` | met |
-| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 8 sign-off | met |
-| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 8 sign-off, `goals`; floorplan check | met |
-| starting utilization | 52% | 52.13% | run 8, floorplan check | met |
-| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 8, floorplan check | met |
-| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 8 sign-off, `goals` | met |
-| global route overflow | none | 0 | run 8 | met |
-| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 8 sign-off | met |
-| SRAM antenna diodes joined on Metal2 or below | every diode | 989 of 1,034; 44 only through a higher metal, 1 off its pin's net | run 8, `flow/diode_join.py` on the final database | open |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 8, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
-| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | d2f9fa1, `flow/pdn.tcl`; run 8 sign-off `grid` | met |
-| setup, every mode and corner | WNS at least 0 | +0.132 ns | run 8 sign-off, `slack` | met |
-| hold, every mode and corner | WNS at least 0 | +0.0018 ns (fast corner) | run 8 sign-off, `slack` | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.680 ns, interface 1.463 ns, at slow | run 8, `checks/clock_report.py` | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.575 ns slow, 0.383 ns typical, 0.272 ns fast; interface 0.332 ns slow | run 8, `checks/clock_report.py` | met |
-| clock-pin slew at typical | at most 150 ps | 91.5 ps | run 8 sign-off, `clocks` | met |
-| slew and capacitance | Liberty's limits, 300 fF | no slew pin over; 1 pin over 300 fF at slow (321.5 fF) | run 8 sign-off, `electrical` | open |
-| hold buffers | under 8% of cell area | 253 buffers, 0.32% | run 8, `checks/hold_share.py` | met |
-| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 8, `checks/scan_shift.py` | met |
-| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 8, `checks/xprop_reset.py` | met |
-| static IR drop per rail | at most 3% | 0.94% (11.3 mV) | run 8 sign-off, `ir` | met |
-| power at the workload | reported | 126.8 mW at typical | run 8 sign-off, `power` | reported |
-| LVS | clean | pass | run 8 sign-off, `lvs` | met |
-| DRC, metal density included | clean, no waiver | pass | run 8 sign-off, `drc` | met |
+| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 54a5fc8, run 10 sign-off, bench `workload` | met on RTL |
+| record latency after its last reference word | at most 10,800 cycles | 3,046 | 54a5fc8, run 10 sign-off, bench `workload` | met on RTL |
+| testbench on the RTL | all pass | all pass | run 10 sign-off, `bench` | met |
+| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, lines 99.9%, branches 99.1%) | run 10 sign-off, `mutants`, `coverage` | met |
+| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 10 sign-off | met |
+| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 10 sign-off, `goals`; floorplan check | met |
+| starting utilization | 52% | 52.13% | run 10, floorplan check | met |
+| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 10, floorplan check | met |
+| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 10 sign-off, `goals` | met |
+| global route overflow | none | 0 | run 10 | met |
+| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 10 sign-off | met |
+| SRAM antenna diodes joined on Metal2 or below | every diode | 995 of 1,034; 39 only through a higher metal; all on their pin's net | run 10, `flow/diode_join.py` on the final database | open |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 10, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
+| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | 54a5fc8, `flow/pdn.tcl`; run 10 sign-off `grid` | met |
+| setup, every mode and corner | WNS at least 0 | +0.121 ns | run 10 sign-off, `slack` | met |
+| hold, every mode and corner | WNS at least 0 | +0.0040 ns (fast corner) | run 10 sign-off, `slack` | met |
+| clock insertion from each pad | at most 3.5 ns | core 2.673 ns, interface 1.456 ns, at slow | run 10, `checks/clock_report.py` | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.575 ns slow, 0.385 ns typical, 0.274 ns fast; interface 0.327 ns slow | run 10, `checks/clock_report.py` | met |
+| clock-pin slew at typical | at most 150 ps | 92.0 ps | run 10 sign-off, `clocks` | met |
+| slew and capacitance | Liberty's limits, 300 fF | no pin over | run 10 sign-off, `electrical` | met |
+| hold buffers | under 8% of cell area | 292 buffers, 0.37% | run 10, `checks/hold_share.py` | met |
+| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 10, `checks/scan_shift.py` | met |
+| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 10, `checks/xprop_reset.py` | met |
+| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | run 10 sign-off, `ir` | met |
+| power at the workload | reported | 126.9 mW at typical | run 10 sign-off, `power` | reported |
+| LVS | clean | pass | run 10 sign-off, `lvs` | met |
+| DRC, metal density included | clean, no waiver | pass | run 10 sign-off, `drc` | met |
 
 ## Open items
 
-- Electrical: one pin over 300 fF at the slow corner,
-  `u_core.u_win3.rdata[26]` Q at 321.5 fF. Its net runs 1,260 um from the
-  `u_win3` channel to the alignment and was rerouted longer round the
-  congestion east of the window SRAMs while the ECO routed nets near it,
-  though the ECO changed none of its pins (0.235 pF before the ECO, 0.315 pF
-  after).
-- SRAM antenna diodes: 44 join their pin only above Metal2, and
-  `sram_diode_689` has left its pin's net since repair at global route put a
-  buffer between them. Drawing the joint before routing failed in both ways
-  tried (`runs/run07_channels.rst`).
+- SRAM antenna diodes: 39 join their pin only above Metal2 (34 SRAM inputs
+  and 5 read-register gates, where the router reached the pin from Metal3
+  or Metal4). Three ways of mending it missed: two drawings of the joint
+  before routing (`runs/run07_channels.rst`), and Metal2 jumpers on the
+  routed database, which found room for 2 of the 39, since the router had
+  taken the Metal2 tracks between (`runs/run09_margins.rst`). A diode that
+  joins its gate only above Metal2 does not protect it while Metal1 and
+  Metal2 are etched; the kit's antenna rules, which `signoff` runs, pass.
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
   pads.
 - Surviving mutants. Of the five that release 1.0's sign-off runs list,
@@ -87,12 +85,9 @@ own-check figures from the own checks of the same `make signoff`.
   never fired in the twelve bench runs. Number 15 changes only when
   `pix_ready` rises, which the interface specification leaves free, so no
   test can hold it without a new rule there.
-- Hold at the fast corner has 1.8 ps to spare, at `u_coef`'s `A_DIN[17]`.
-  The ECO's input missed hold at `u_win2` and `u_win3`'s address pins by
-  up to 0.073 ns (run 7: +0.004 ns), and the ECO's hold repair, with a
-  0.05 ns margin on its own extraction, left this much once the changed nets
-  were routed. Why the address pins lost their margin between the two runs
-  was not traced.
+- Hold at the fast corner has 4.0 ps to spare. The ECO repairs hold with a
+  0.05 ns margin on its own extraction (its input missed by 0.029 ns at
+  fast), and routing the changed nets leaves this much.
 
 ## Release 1.0
 
