@@ -290,50 +290,50 @@ missing or empty.
 Sign-off status
 ---------------
 
-The chip is not signed off. Every figure in this section comes from run 8,
-release 1.0: ``make signoff`` from a clean checkout of commit d2f9fa1, taken
-to GDS, the hand-off views, the whole sign-off run and the own checks. The
-verdict of its recorded sign-off run is ``SIGNOFF OPEN``: setup and hold in
-both modes at all three corners, clock-pin slew, DRC, LVS, equivalence, gate
-simulation, clock-domain crossings, the power grid, antennas and IR drop
-pass, and two items are open.
+The chip is not signed off. Every figure in this section comes from run 10:
+``make signoff`` from a clean checkout of commit 54a5fc8, taken to GDS, the
+hand-off views, the whole sign-off run and the own checks. The verdict of
+its recorded sign-off run is ``SIGNOFF OPEN``: setup and hold in both modes
+at all three corners, clock-pin slew, slew and capacitance, DRC, LVS,
+equivalence, gate simulation, clock-domain crossings, the power grid,
+antennas and IR drop pass, and one item is open.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run 8
+     - run 10
    * - power at the testbench's workload, typical corner
      - reported
-     - 126.8 mW
+     - 126.9 mW
    * - static IR drop, worst rail
      - 3%
-     - 0.94% (11.3 mV)
+     - 0.95% (11.4 mV)
    * - setup, every mode and corner
      - 0 ns
-     - +0.132 ns
+     - +0.121 ns
    * - hold, every mode and corner
      - 0 ns
-     - +0.0018 ns (fast corner)
+     - +0.0040 ns (fast corner)
    * - core clock insertion, slow corner
      - 3.5 ns
-     - 2.680 ns (interface 1.463 ns)
+     - 2.673 ns (interface 1.456 ns)
    * - core clock skew, flops and SRAM clock pins
      - 0.6 ns
-     - 0.575 ns slow, 0.383 ns typical, 0.272 ns fast
+     - 0.575 ns slow, 0.385 ns typical, 0.274 ns fast
    * - slew and capacitance, slow corner
      - Liberty's limits, 300 fF
-     - no slew pin over; 1 pin over 300 fF, ``u_core.u_win3.rdata[26]`` Q at 321.5 fF (open)
+     - no pin over
    * - signal routing layers
      - Metal1 to Metal5
      - no signal wire above Metal5; sign-off counts the 35 ports on their TopMetal2 bond pads (open, a fault of the check)
    * - SRAM antenna diodes joined to their pin on Metal2 or below
      - every diode
-     - 989 of 1,034 (open)
+     - 995 of 1,034 (open)
    * - hold buffers
      - 8% of the cell area
-     - 0.32% (253 buffers)
+     - 0.37% (292 buffers)
    * - scan chains, shift simulation of the final netlist
      - every chain
      - 55 passed, 0 failed
@@ -342,5 +342,5 @@ The clock figures come from the clock report of ``checks/clock_report.py``,
 at maximum RC for the slow corner and minimum RC for the fast one. The open
 items lie inside the chip, not at the ports, and the port timing above was
 met in both modes. The hand-off views of ``make handoff`` were built from
-run 8's final database; ``runs/padlist.txt`` and ``runs/clock_report.txt``
+run 10's final database; ``runs/padlist.txt`` and ``runs/clock_report.txt``
 are copies of its pad list and clock report.

@@ -171,7 +171,7 @@ wires, pins and obstructions. ``make diode-wires-trial`` runs it.
      - 44
      - 3
      - 41
-   * - run 9
+   * - run 9, and run 10 (``make diode-wires-trial``)
      - 39
      - 2
      - 37

@@ -23,8 +23,8 @@ sign-off item is `top_layer`, which counts the ports on their bond pads (a
 only the SRAM diode joins fail: 39 of the 1,034 SRAM antenna diodes join
 their pin only above Metal2, after three ways of mending that missed. The
 table says what is measured, with the commit and run of each figure.
-`signoff/pending` lists every known miss. Release 1.0 (run 8, below) came
-before this build.
+`signoff/pending` lists every known miss. This build is release 1.1
+(below); release 1.0 was run 8.
 
 ## Targets and results
 
@@ -74,8 +74,8 @@ own-check figures from the own checks of the same `make signoff`.
   Metal2 are etched; the kit's antenna rules, which `signoff` runs, pass.
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
   pads.
-- Surviving mutants. Of the five that release 1.0's sign-off runs list,
-  number 94 (a window loader that writes every strip word) is caught since
+- Surviving mutants. Run 10's sign-off runs list four: 6, 15, 17 and 97.
+  Of the five that release 1.0's sign-off runs listed, number 94 (a window loader that writes every strip word) is caught since
   the `workload` run fails above 2,700 core cycles a macroblock (it gives
   2,760 there, 2,562 without it). Numbers 6, 17 and 97 cannot change an
   output, by the RTL: the parser's slot lookup term is implied by the other
@@ -88,6 +88,24 @@ own-check figures from the own checks of the same `make signoff`.
 - Hold at the fast corner has 4.0 ps to spare. The ECO repairs hold with a
   0.05 ns margin on its own extraction (its input missed by 0.029 ns at
   fast), and routing the changed nets leaves this much.
+
+## Release 1.1
+
+Release 1.1 is tagged `v1.1`. It is built from commit 54a5fc8 (run 10); the
+tagged commit adds only the run's records, pictures, pending list and
+documents, and a trial target in `flow/flow.mk` that no stage reads. The
+recorded sign-off run of this build gives `SIGNOFF OPEN` (28 passed; open:
+`routing`, whose `top_layer` item is the `tool:` row), and the one
+`signoff run --release` after it gives `SIGNOFF FAIL` (29 passed; failed: `routing`), since a release
+allows no open item. Against release 1.0, the `electrical` miss is closed
+(repair at global route with margins from the measured detour, and the ECO
+splitting nets within 25% of a limit), hold at the fast corner has 4.0 ps
+to spare (1.8 ps), and every SRAM diode is on its pin's net. The hand-off
+views come from `make handoff` on the same database; `runs/padlist.txt` and
+`runs/clock_report.txt` are copies of two of them. `signoff/pending` holds
+exactly this run's misses. Its sign-off runs list four surviving mutants:
+6, 15 and 17 among all mutants and 97 among the control mutants, each
+standing for the reason given under Open items; number 94 is caught.
 
 ## Release 1.0
 
@@ -127,7 +145,11 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   `make handoff-record RUN="run N"` copies the pad list and the clock
   report into `runs/`.
 - `make signoff` rebuilds everything to GDS and the views, and runs `signoff`
-  and the own checks below. It takes hours, so it is not part of CI.
+  and the own checks below. It took 106 minutes on 8 threads in run 10, so it is not part of CI.
+- `make diode-wires-trial` runs `flow/diode_wires.py` on the ECO's database
+  into `build/trial/`: a trial of Metal2 jumpers from the SRAM diodes that
+  join their pin only above Metal2, which is not a stage of the flow
+  (`runs/run09_margins.rst`).
 
 ## Own checks
 
