@@ -7,8 +7,7 @@ synthesis to GDS, the timing views, the whole ``signoff run`` and the own
 checks without a stop. Every stage figure equals run 9's
 (``run09_margins.rst``), which ran the same flow with a restart at global
 route. The release commit differs from 54a5fc8 only in ``signoff/pending``,
-the run records, the pictures, the documents and ``flow/flow.mk``'s trial
-target, which no stage reads.
+the run records, the pictures and the documents.
 
 Stage times
 -----------

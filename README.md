@@ -93,7 +93,7 @@ own-check figures from the own checks of the same `make signoff`.
 
 Release 1.1 is tagged `v1.1`. It is built from commit 54a5fc8 (run 10); the
 tagged commit adds only the run's records, pictures, pending list and
-documents, and a trial target in `flow/flow.mk` that no stage reads. The
+documents. The
 recorded sign-off run of this build gives `SIGNOFF OPEN` (28 passed; open:
 `routing`, whose `top_layer` item is the `tool:` row), and the one
 `signoff run --release` after it gives `SIGNOFF FAIL` (29 passed; failed: `routing`), since a release
