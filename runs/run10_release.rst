@@ -100,3 +100,38 @@ Hand-off
 ``make handoff`` on run 10's final database: every view written and none empty (GDS 175 MB, netlists 10.4 and 12.9 MB, SPEF 78 MB a corner, Liberty 25 kB a corner, LEF 7 kB, pad list and clock report); the views had been built by ``make signoff``, and ``make handoff`` then wrote the pad list and the clock report in 2 min 52 s.
 ``runs/padlist.txt`` and ``runs/clock_report.txt`` are its pad list and
 clock report, copied by ``make handoff-record RUN="run 10"``.
+
+Timing models without the board driver
+--------------------------------------
+
+``write_timing_model`` counts an input's driving cell into every arc from
+that input, the clock ports' arcs too, so the Liberty views of run 10 as
+released carried the constraints' ``sg13g2_buf_4`` board driver, which their
+user adds again with his own. ``flow/views.tcl`` now reads a copy of the
+functional constraints without ``set_driving_cell``. ``make handoff`` on run
+10's final database with it rewrote only the three Liberty views (1 min 2 s
+on 4 threads; each corner in a session of its own, as before). Against the
+views as released, at the first arcs of each file:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arc
+     - slow, with driver
+     - slow, without
+     - fast, with driver
+     - fast, without
+   * - ``ifc_clk`` to the first output, smallest load
+     - 5.442 ns
+     - 5.142 ns
+     - 2.202 ns
+     - 2.085 ns
+   * - first setup constraint
+     - 1.944 ns
+     - 1.697 ns
+     - 0.804 ns
+     - 0.707 ns
+
+The fast views keep the fast corner's clock-to-output (2.09 ns against
+5.14 ns at slow), so the one-session-per-corner rule holds. Sign-off does not
+read these views; its figures are unchanged.
