@@ -279,7 +279,7 @@ missing or empty.
    * - ``bushlark_slow.spef``, ``bushlark_typical.spef``, ``bushlark_fast.spef``
      - extracted parasitics at 1.12 times, 1.0 times and 0.88 times nominal RC
    * - ``bushlark_slow.lib``, ``bushlark_typical.lib``, ``bushlark_fast.lib``
-     - timing model of the chip at each corner, on that corner's parasitics, written in a session of its own per corner; its arcs start at an ideal edge on each pad, without the ``sg13g2_buf_4`` board driver of the constraints, so the user's own driver adds its delay once (on run 10's database this took 0.30 ns at slow and 0.12 ns at fast off the clock-to-output arcs, against a model written with the driver)
+     - timing model of the chip at each corner, on that corner's parasitics, written in a session of its own per corner; its arcs start at an ideal edge on each pad, without the ``sg13g2_buf_4`` board driver of the constraints, so the user's own driver adds its delay once (on run 10's database the driver had added 0.30 ns at slow and 0.12 ns at fast to the clock-to-output of ``irq``, and 0.25 ns and 0.10 ns to the shortest ``core_clk`` tree path; ``runs/run10_release.rst``)
    * - ``bushlark.lef``
      - abstract with every occupied layer blocked
    * - ``bushlark_padlist.txt``

@@ -107,11 +107,11 @@ Timing models without the board driver
 ``write_timing_model`` counts an input's driving cell into every arc from
 that input, the clock ports' arcs too, so the Liberty views of run 10 as
 released carried the constraints' ``sg13g2_buf_4`` board driver, which their
-user adds again with his own. ``flow/views.tcl`` now reads a copy of the
+user adds again with a driver of their own. ``flow/views.tcl`` now reads a copy of the
 functional constraints without ``set_driving_cell``. ``make handoff`` on run
 10's final database with it rewrote only the three Liberty views (1 min 2 s
 on 4 threads; each corner in a session of its own, as before). Against the
-views as released, at the first arcs of each file:
+views as released:
 
 .. list-table::
    :header-rows: 1
@@ -121,16 +121,16 @@ views as released, at the first arcs of each file:
      - slow, without
      - fast, with driver
      - fast, without
-   * - ``ifc_clk`` to the first output, smallest load
-     - 5.442 ns
-     - 5.142 ns
-     - 2.202 ns
-     - 2.085 ns
-   * - first setup constraint
+   * - ``core_clk``, shortest clock tree path
      - 1.944 ns
      - 1.697 ns
      - 0.804 ns
      - 0.707 ns
+   * - ``ifc_clk`` to ``irq``, smallest load
+     - 5.442 ns
+     - 5.142 ns
+     - 2.202 ns
+     - 2.085 ns
 
 The fast views keep the fast corner's clock-to-output (2.09 ns against
 5.14 ns at slow), so the one-session-per-corner rule holds. Sign-off does not
