@@ -17,6 +17,7 @@ STAGES = [
     ("12_groute", "global_route"),
     ("13_droute", "detail_route"),
     ("13_antenna", "antenna"),
+    ("13_joins", "diode_joins"),
     ("13_eco", "eco"),
     ("14_final", "final"),
 ]

@@ -125,9 +125,12 @@ def pin_shapes(iterm):
     return shapes
 
 
-def join_level(net, diode_term, protected_term, top_level):
-    """Lowest top metal level through which the two pins are joined, or None"""
-    shapes = wire_shapes(net)
+def join_level(net, diode_term, protected_term, top_level, extra=()):
+    """Lowest top metal level through which the two pins are joined, or None
+
+    extra holds shapes to count as if they were part of the net's wire.
+    """
+    shapes = wire_shapes(net) + list(extra)
     owners = {}
     for iterm in net.getITerms():
         for shape in pin_shapes(iterm):

@@ -1,23 +1,19 @@
 #!/usr/bin/env python3
-# Metal2 jumpers from SRAM diodes to the pins that they protect (a trial)
+# Metal2 jumpers from SRAM diodes to their pins
 #
 # A diode protects its gate while the lower metals are etched only if it
-# joins the gate's pin on Metal1 or Metal2. The diodes stand on the vertical
-# Metal2 track of the pin that they protect (flow/sram_diodes.tcl), but where
-# the router reached the pin from Metal3 or Metal4, the diode joins it only
-# through that metal. This script runs on the routed database after the ECO.
-# For each such diode it adds a Metal2 wire to the diode's net, from the
-# diode's own Via1 to the pin: onto the SRAM's Metal2 pin, or onto the Via1
-# that the router put on the gate's pin. The wire is one to three straight
-# segments on the Metal2 width, and is added only where every segment keeps
-# the Metal2 spacing from all other nets' wires, special wires, pins and
-# obstructions. The joins are then traced again as flow/diode_join.py traces
-# them, and a diode that no jumper could reach is reported by name.
-#
-# It is not a stage of the flow: on run 8's ECO database it found room for 3
-# of the 44 high joins, since the router had taken the Metal2 tracks between
-# the other diodes and their pins (runs/run09.rst). 'make diode-wires-trial'
-# runs it on build/flow/13_eco.odb into build/trial/.
+# joins the gate's pin on Metal1 or Metal2. Where the router reached the pin
+# from Metal3 or Metal4, the diode joins it only through that metal. For each
+# such diode this script adds Metal2 to the diode's net: a jumper of one to
+# four straight segments from the diode's Via1 to the pin (onto the SRAM's
+# Metal2 pin, or onto the Via1 that the router put on the gate's pin), or a
+# Metal2 copy of the Metal3 jogs between the diode's Metal2 and the pin's.
+# In join mode a wire is added only where it keeps the Metal2 spacing from
+# every other net's wires, special wires, pins and obstructions. In clear
+# mode a jumper may also cross signal nets; their names are written out, and
+# flow/diode_joins.tcl removes their wires for the detailed router. The joins
+# are then traced again as flow/diode_join.py traces them, and a diode that
+# no wire could reach is reported by name.
 
 import collections
 import os
@@ -36,6 +32,14 @@ SPACING = 240
 # A jog under an SRAM pin stands this far outside the SRAM's edge
 JOG = 600
 BIN = 5000
+# A detour stands this many Metal2 pitches beside the diode, clear of a
+# supply via stack (1.93 um wide) on the straight path
+PITCH = 480
+DETOUR_TRACKS = (3, 4, 5, 6)
+# A bridge copies a Metal3 jog of at most this length onto Metal2, within
+# this distance of the diode
+BRIDGE_LENGTH = 10000
+BRIDGE_REACH = 40000
 
 
 def level_of(layer):
@@ -65,6 +69,20 @@ class Obstacles:
                             and grown[1] < other[3] and other[1] < grown[3]):
                         return other, other_owner
         return None
+
+    def clashes(self, box, owner):
+        """Every rectangle of another owner within the spacing of box"""
+        found = []
+        grown = (box[0] - SPACING, box[1] - SPACING, box[2] + SPACING, box[3] + SPACING)
+        for bx in range(grown[0] // BIN, grown[2] // BIN + 1):
+            for by in range(grown[1] // BIN, grown[3] // BIN + 1):
+                for other, other_owner in self.bins.get((bx, by), ()):
+                    if other_owner == owner and owner is not None:
+                        continue
+                    if (grown[0] < other[2] and other[0] < grown[2]
+                            and grown[1] < other[3] and other[1] < grown[3]):
+                        found.append((other, other_owner))
+        return found
 
 
 def collect_obstacles(block):
@@ -178,6 +196,11 @@ def paths(block, start, iterm, kind):
         # The pin is 0.26 um wide: a wire within 30 nm of its centre lands on it
         options = [[start, (start[0], target[1])]] if abs(start[0] - target[0]) <= 30 else []
         options.append([start, (start[0], jog), (target[0], jog), target])
+        # Round a supply via stack on a track a few pitches aside
+        for tracks in DETOUR_TRACKS:
+            for sign in (-1, 1):
+                aside = start[0] + sign * tracks * PITCH
+                options.append([start, (aside, start[1]), (aside, jog), (target[0], jog), target])
         return options
     options = []
     for target in via1_points(iterm.getNet(), iterm):
@@ -189,6 +212,44 @@ def paths(block, start, iterm, kind):
     return sorted(options, key=lambda points: sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])))
 
 
+def bridges(net, near):
+    """Metal2 copies of the net's Metal3 jogs near a point
+
+    A jog is the stretch of a Metal3 segment between two of its Via2 cuts.
+    Each is (points, box): the jog's two ends and its Metal2 box.
+    """
+    shapes = diode_join.wire_shapes(net)
+    levels = collections.defaultdict(set)
+    tops = {}
+    for level, box, group in shapes:
+        if group is not None:
+            levels[group].add(level)
+            if level == 3:
+                tops[group] = ((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
+    cuts = [tops[group] for group in tops if levels[group] == {2, 3}]
+    half = WIDTH // 2
+    options = set()
+    for level, box, group in shapes:
+        if level != 3 or group is not None:
+            continue
+        if box[2] - box[0] >= box[3] - box[1]:
+            centre = (box[1] + box[3]) // 2
+            ends = sorted(x for x, y in cuts if y == centre and box[0] <= x <= box[2])
+            stops = [(x, centre) for x in ends]
+        else:
+            centre = (box[0] + box[2]) // 2
+            ends = sorted(y for x, y in cuts if x == centre and box[1] <= y <= box[3])
+            stops = [(centre, y) for y in ends]
+        for first, second in zip(stops, stops[1:]):
+            length = abs(first[0] - second[0]) + abs(first[1] - second[1])
+            if length == 0 or length > BRIDGE_LENGTH:
+                continue
+            if abs(first[0] - near[0]) + abs(first[1] - near[1]) > BRIDGE_REACH:
+                continue
+            options.add(((first, second), segment_box(first, second)))
+    return sorted(options)
+
+
 def add_wire(net, layer, points):
     encoder = odb.dbWireEncoder()
     encoder.append(net.getWire())
@@ -198,10 +259,45 @@ def add_wire(net, layer, points):
     encoder.end()
 
 
+def high_joins(block, pairs, top_level):
+    high = []
+    for diode, iterm, kind in pairs:
+        term = diode.findITerm("A")
+        level = diode_join.join_level(term.getNet(), term, iterm, top_level)
+        if level is None or level > diode_join.LOW_LEVEL:
+            high.append((diode, iterm, kind))
+    return high
+
+
+def bridge(net, term, iterm, diode, obstacles, top_level):
+    """Clear Metal2 copies of Metal3 jogs that join the diode low, or None"""
+    near = diode_join.centre(diode.getBBox())
+    options = [option for option in bridges(net, near) if not obstacles.clash(option[1], net.getId())]
+    if not options:
+        return None
+    level = diode_join.join_level(net, term, iterm, top_level, [(2, box, None) for _, box in options])
+    if level is None or level > diode_join.LOW_LEVEL:
+        return None
+    kept = list(options)
+    for option in list(kept):
+        trial = [(2, box, None) for points, box in kept if (points, box) != option]
+        level = diode_join.join_level(net, term, iterm, top_level, trial)
+        if level is not None and level <= diode_join.LOW_LEVEL:
+            kept.remove(option)
+    return kept
+
+
+def path_length(points):
+    return sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:]))
+
+
 def main():
     source = os.environ["STAGE_INPUT"]
     target = os.environ["STAGE_OUTPUT"]
-    report_path = os.path.join(os.environ["FLOW_DIR"], "reports", "13_joins.rpt")
+    mode = os.environ.get("DIODE_WIRES_MODE", "join")
+    if mode not in ("join", "clear"):
+        raise SystemExit("diode wires: unknown mode %s" % mode)
+    report_path = os.path.join(os.environ["FLOW_DIR"], "reports", "13_joins_%s.rpt" % mode)
     database = odb.dbDatabase.create()
     odb.read_db(database, source)
     block = database.getChip().getBlock()
@@ -211,20 +307,22 @@ def main():
     metal2 = layers[2]
     if metal2.getName() != "Metal2" or block.getDbUnitsPerMicron() != 1000:
         raise SystemExit("diode wires: expected Metal2 at level 2 and 1000 units a micron")
-    print("diode wires: read %s" % source, flush=True)
+    print("diode wires: read %s, mode %s" % (source, mode), flush=True)
 
     diodes = [inst for inst in block.getInsts() if diode_join.DIODE_NAME.match(inst.getName())]
     pairs = [pair for pair in diode_join.protected_pins(block, diodes) if pair[1] is not None]
-    high = []
-    for diode, iterm, kind in pairs:
-        term = diode.findITerm("A")
-        level = diode_join.join_level(term.getNet(), term, iterm, top_level)
-        if level is None or level > diode_join.LOW_LEVEL:
-            high.append((diode, iterm, kind))
+    high = high_joins(block, pairs, top_level)
     print("diode wires: %d diodes paired, %d join above Metal2" % (len(pairs), len(high)), flush=True)
 
     obstacles, count = collect_obstacles(block)
     print("diode wires: %d Metal2 shapes read" % count, flush=True)
+
+    # Nets that keep their wires
+    # In clear mode a jumper may cross other signal nets, whose wires the
+    # stage then removes for the detailed router. Supply and clock nets,
+    # pins, obstructions and every net that gets a jumper stay as they are.
+    fixed = {iterm.getNet().getId() for _, iterm, _ in high}
+    blockers = {}
 
     added = []
     missed = []
@@ -234,6 +332,8 @@ def main():
         starts = via1_points(net, term)
         reason = "no Via1 on the diode"
         done = False
+
+        # Jumper clear of every other net
         for start in starts:
             for points in paths(block, start, iterm, kind):
                 boxes = [segment_box(a, b) for a, b in zip(points, points[1:])]
@@ -243,45 +343,83 @@ def main():
                     if clash:
                         break
                 if clash:
-                    other = clash[1]
-                    reason = "blocked at (%.2f, %.2f)%s" % (
+                    reason = "blocked at (%.2f, %.2f) by %s" % (
                         clash[0][0] / 1000, clash[0][1] / 1000,
-                        " by another net" if other is not None else " by an obstruction")
+                        "an obstruction" if clash[1] is None else odb.dbNet.getNet(block, clash[1]).getName())
                     continue
                 add_wire(net, metal2, points)
                 for box in boxes:
                     obstacles.add(box, net.getId())
-                added.append((diode.getName(), kind, len(points) - 1,
-                              sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])) / 1000))
+                added.append((diode.getName(), kind, "jumper", len(points) - 1, path_length(points) / 1000))
                 done = True
                 break
             if done:
                 break
-        if not starts and kind == "input":
-            reason = "no Via1 on the diode"
+
+        # Bridge the router's Metal3 jogs on Metal2
+        # Where the diode's Metal2 and the pin's Metal2 are joined only by
+        # short Metal3 segments, a Metal2 copy of those segments joins them
+        # low. Only copies clear of every other net are tried, and only those
+        # that the join needs are kept.
+        if not done:
+            kept = bridge(net, term, iterm, diode, obstacles, top_level)
+            if kept:
+                for points, box in kept:
+                    add_wire(net, metal2, points)
+                    obstacles.add(box, net.getId())
+                added.append((diode.getName(), kind, "bridge", len(kept),
+                              sum(path_length(points) for points, _ in kept) / 1000))
+                done = True
+
+        # Jumper across signal nets that are routed again
+        if not done and mode == "clear":
+            for start in starts:
+                for points in paths(block, start, iterm, kind):
+                    boxes = [segment_box(a, b) for a, b in zip(points, points[1:])]
+                    owners = set()
+                    for box in boxes:
+                        owners |= {owner for _, owner in obstacles.clashes(box, net.getId())}
+                    nets = [odb.dbNet.getNet(block, owner) if owner is not None else None for owner in owners]
+                    if any(other is None or other.getId() in fixed or other.isSpecial()
+                           or other.getSigType() != "SIGNAL" for other in nets):
+                        continue
+                    add_wire(net, metal2, points)
+                    for box in boxes:
+                        obstacles.add(box, net.getId())
+                    for other in nets:
+                        blockers[other.getName()] = other
+                    added.append((diode.getName(), kind, "jumper across %d nets" % len(nets),
+                                  len(points) - 1, path_length(points) / 1000))
+                    done = True
+                    break
+                if done:
+                    break
+            if not done:
+                reason = "%s; every path crosses a supply, clock or jumpered net, a pin or an obstruction" % reason
         if not done:
             missed.append((diode.getName(), kind, "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()), reason))
 
     # Trace the joins again
-    still = 0
-    for diode, iterm, kind in high:
-        term = diode.findITerm("A")
-        level = diode_join.join_level(term.getNet(), term, iterm, top_level)
-        if level is None or level > diode_join.LOW_LEVEL:
-            still += 1
-    lines = ["diodes_paired %d" % len(pairs), "high_before %d" % len(high), "jumpers %d" % len(added),
-             "high_after %d" % still]
-    lines += ["jumper %s %s segments %d length_um %.2f" % item for item in added]
+    still = len(high_joins(block, [(diode, iterm, kind) for diode, iterm, kind in high], top_level))
+    lines = ["diodes_paired %d" % len(pairs), "high_before %d" % len(high), "wires_added %d" % len(added),
+             "high_after %d" % still, "nets_to_route %d" % len(blockers)]
+    lines += ["added %s %s %s segments %d length_um %.2f" % item for item in added]
     lines += ["missed %s %s %s: %s" % item for item in missed]
     os.makedirs(os.path.dirname(report_path), exist_ok=True)
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
-    for line in lines[:4]:
-        print("figures: 13_joins %s" % line, flush=True)
+    for line in lines[:5]:
+        print("figures: 13_joins_%s %s" % (mode, line), flush=True)
     for item in missed:
         print("diode wires: missed %s (%s) to %s: %s" % item, flush=True)
     if still != len(high) - len(added):
-        raise SystemExit("diode wires: %d jumpers added but %d joins still high of %d" % (len(added), still, len(high)))
+        raise SystemExit("diode wires: %d wires added but %d joins still high of %d" % (len(added), still, len(high)))
+
+    # Name the nets for the detailed router
+    if mode == "clear":
+        with open(os.environ["DIODE_WIRES_BLOCKERS"], "w") as listing:
+            for name in sorted(blockers):
+                listing.write(name + "\n")
     odb.write_db(database, target)
     print("diode wires: wrote %s" % target, flush=True)
 

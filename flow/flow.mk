@@ -108,7 +108,8 @@ $(eval $(call flow_stage,11_cts,clock_tree,10_repair,))
 $(eval $(call flow_stage,12_groute,global_route,11_cts,flow/sram_diodes.tcl,$(OPENROAD_GUI)))
 $(eval $(call flow_stage,13_droute,detail_route,12_groute,))
 $(eval $(call flow_stage,13_antenna,antenna,13_droute,flow/legalise.tcl))
-$(eval $(call flow_stage,13_eco,eco,13_antenna,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl flow/sram_diodes.tcl))
+$(eval $(call flow_stage,13_joins,diode_joins,13_antenna,flow/legalise.tcl flow/diode_wires.py flow/diode_join.py))
+$(eval $(call flow_stage,13_eco,eco,13_joins,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl flow/sram_diodes.tcl))
 $(eval $(call flow_stage,14_final,final,13_eco,flow/extract.tcl))
 
 # Layout views of the final database
@@ -155,11 +156,3 @@ flow-ci: flow-checks
 # make flow-script SCRIPT=x.tcl STAGE_INPUT=db.odb [STAGE_OUTPUT=out.odb] FLOW_CPUS=8-11
 flow-script:
 	env STAGE_INPUT=$(STAGE_INPUT) STAGE_OUTPUT=$(STAGE_OUTPUT) $(OPENROAD_RUN) $(SCRIPT)
-
-# Trial, not a stage: Metal2 jumpers from the SRAM diodes that join their
-# pin only above Metal2 (flow/diode_wires.py)
-.PHONY: diode-wires-trial
-diode-wires-trial: $(FLOW_DIR)/13_eco.odb
-	@mkdir -p build/trial/reports
-	env STAGE_INPUT=$< STAGE_OUTPUT=build/trial/13_joins.odb FLOW_DIR=build/trial \
-		openroad -no_init -exit -python flow/diode_wires.py
