@@ -209,7 +209,11 @@ def paths(block, start, iterm, kind):
         else:
             options.append([start, (start[0], target[1]), target])
             options.append([start, (target[0], start[1]), target])
-    return sorted(options, key=lambda points: sum(abs(a[0] - b[0]) + abs(a[1] - b[1]) for a, b in zip(points, points[1:])))
+        for tracks in DETOUR_TRACKS:
+            for sign in (-1, 1):
+                aside = start[0] + sign * tracks * PITCH
+                options.append([start, (aside, start[1]), (aside, target[1]), target])
+    return sorted(options, key=path_length)
 
 
 def bridges(net, near):
@@ -297,7 +301,9 @@ def main():
     mode = os.environ.get("DIODE_WIRES_MODE", "join")
     if mode not in ("join", "clear"):
         raise SystemExit("diode wires: unknown mode %s" % mode)
-    report_path = os.path.join(os.environ["FLOW_DIR"], "reports", "13_joins_%s.rpt" % mode)
+    report_path = os.environ.get("DIODE_WIRES_REPORT",
+                                 os.path.join(os.environ["FLOW_DIR"], "reports", "13_joins_%s.rpt" % mode))
+    report_name = os.path.splitext(os.path.basename(report_path))[0]
     database = odb.dbDatabase.create()
     odb.read_db(database, source)
     block = database.getChip().getBlock()
@@ -409,7 +415,7 @@ def main():
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
     for line in lines[:5]:
-        print("figures: 13_joins_%s %s" % (mode, line), flush=True)
+        print("figures: %s %s" % (report_name, line), flush=True)
     for item in missed:
         print("diode wires: missed %s (%s) to %s: %s" % item, flush=True)
     if still != len(high) - len(added):

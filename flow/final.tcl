@@ -2,7 +2,17 @@
 
 source flow/common.tcl
 source flow/extract.tcl
+
+# Join the SRAM diodes that the ECO's routing left high, where Metal2 is clear
+# The ECO routes its changed nets again, and the detailed router moves their
+# neighbours too. The Metal2 wires added here change no routed wire.
+set joined $::env(FLOW_DIR)/14_final_joined.odb
+exec env STAGE_INPUT=$::env(STAGE_INPUT) STAGE_OUTPUT=$joined DIODE_WIRES_MODE=join \
+    DIODE_WIRES_REPORT=$::env(FLOW_DIR)/reports/14_final_joins.rpt \
+    openroad -no_init -exit -python flow/diode_wires.py >@ stdout 2>@ stderr
+set ::env(STAGE_INPUT) $joined
 read_stage_input
+file delete $joined
 set ::clock_tree_built 1
 read_stage_constraints
 set block [ord::get_db_block]
