@@ -85,6 +85,41 @@ class Obstacles:
         return found
 
 
+    def notch(self, box, owner):
+        """A shape of the same owner that leaves a gap under the spacing
+
+        The gap may lie beside box, or between two of the owner's shapes
+        that box crosses and that stand out of it on one side, such as two
+        via pads wider than the wire. Returns one such shape, or None.
+        """
+        grown = (box[0] - SPACING, box[1] - SPACING, box[2] + SPACING, box[3] + SPACING)
+        crossed = []
+        for bx in range(grown[0] // BIN, grown[2] // BIN + 1):
+            for by in range(grown[1] // BIN, grown[3] // BIN + 1):
+                for other, other_owner in self.bins.get((bx, by), ()):
+                    if other_owner != owner:
+                        continue
+                    if not (grown[0] < other[2] and other[0] < grown[2]
+                            and grown[1] < other[3] and other[1] < grown[3]):
+                        continue
+                    if diode_join.touching(box, other):
+                        crossed.append(other)
+                    else:
+                        return other
+        upright = box[3] - box[1] >= box[2] - box[0]
+        for side in (0, 1):
+            if upright:
+                spans = sorted((other[1], other[3]) for other in crossed
+                               if (other[0] < box[0] if side == 0 else other[2] > box[2]))
+            else:
+                spans = sorted((other[0], other[2]) for other in crossed
+                               if (other[1] < box[1] if side == 0 else other[3] > box[3]))
+            for first, second in zip(spans, spans[1:]):
+                if 0 < second[0] - first[1] < SPACING:
+                    return box
+        return None
+
+
 def collect_obstacles(block):
     obstacles = Obstacles()
     count = 0
@@ -276,7 +311,8 @@ def high_joins(block, pairs, top_level):
 def bridge(net, term, iterm, diode, obstacles, top_level):
     """Clear Metal2 copies of Metal3 jogs that join the diode low, or None"""
     near = diode_join.centre(diode.getBBox())
-    options = [option for option in bridges(net, near) if not obstacles.clash(option[1], net.getId())]
+    options = [option for option in bridges(net, near)
+               if not obstacles.clash(option[1], net.getId()) and not obstacles.notch(option[1], net.getId())]
     if not options:
         return None
     level = diode_join.join_level(net, term, iterm, top_level, [(2, box, None) for _, box in options])
@@ -348,6 +384,10 @@ def main():
                     clash = obstacles.clash(box, net.getId())
                     if clash:
                         break
+                    same = obstacles.notch(box, net.getId())
+                    if same:
+                        clash = (same, net.getId())
+                        break
                 if clash:
                     reason = "blocked at (%.2f, %.2f) by %s" % (
                         clash[0][0] / 1000, clash[0][1] / 1000,
@@ -382,6 +422,8 @@ def main():
             for start in starts:
                 for points in paths(block, start, iterm, kind):
                     boxes = [segment_box(a, b) for a, b in zip(points, points[1:])]
+                    if any(obstacles.notch(box, net.getId()) for box in boxes):
+                        continue
                     owners = set()
                     for box in boxes:
                         owners |= {owner for _, owner in obstacles.clashes(box, net.getId())}

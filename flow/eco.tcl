@@ -229,7 +229,17 @@ extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_c
 file delete $::env(FLOW_DIR)/${stage}_check.odb
 set near [near_limit_nets $check_margin 1000]
 set split 0
-if {[llength $near]} {
+
+# Repair hold once more on the routed result
+# Routing the first round's changes took about 0.05 ns of hold at the fast
+# corner: runs 10, 11 and 12 came out at +0.004, +0.008 and -0.001 ns in
+# sign-off against a repair margin of 0.05 ns. Repair on this extraction
+# changes only the few endpoints left under the margin.
+set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
+set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
+set hold_check [expr {min($hold_fast, $hold_slow)}]
+puts "eco: hold after the first round, extracted: [format %.4f $hold_check] ns"
+if {[llength $near] || $hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
     remove_fillers
     set masters [cell_masters $block]
     set pins_before [net_pins $block]
@@ -237,6 +247,9 @@ if {[llength $near]} {
     global_route -start_incremental
     foreach net $near {
         incr split [split_net $net eco_check_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
+    }
+    if {$hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
+        repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
     }
     restore_diodes $diodes
     lassign [route_changes $block $masters $pins_before $stage] changed2 rerouted2 antennas
@@ -251,7 +264,8 @@ puts "eco: router violations $violations, antenna nets $antennas, routed $routed
 # Slack after the ECO is read at the final stage, from a new extraction, so
 # this report gives counts only
 set figures [dict create changed_cells $changed rerouted_nets $rerouted \
-    checked_splits $split router_violations $violations antenna_nets $antennas routed $routed]
+    checked_splits $split checked_hold_ns [format %.4f $hold_check] router_violations $violations \
+    antenna_nets $antennas routed $routed]
 set report [open $::env(FLOW_DIR)/reports/$stage.rpt w]
 dict for {key value} $figures {
     puts $report "$key $value"
