@@ -146,3 +146,26 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,277,018
      - :doc:`run10_release`
+   * - 11
+     - f85fa66, clean checkout, build folder seeded from run 10
+     - ``make signoff`` from the new stage ``13_joins`` on (every earlier
+       stage's inputs unchanged): GDS, views, whole ``signoff run``, own
+       checks
+     - +0.120 (sign-off)
+     - 0
+     - +0.0077 (sign-off, fast)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,276,995
+     - :doc:`run11_diode_joins`
+   * - 12
+     - 10b66d7, clean checkout
+     - ``make signoff`` from an empty build folder: GDS, views, whole
+       ``signoff run``, own checks
+     - +0.120 (sign-off)
+     - 0
+     - -0.0009 (sign-off, fast; 1 endpoint)
+     - 0
+     - router 0; decks: 3 M2.b (jumpers), rule check 4 Metal2 spacing
+     - 1,276,984
+     - :doc:`run11_diode_joins`
