@@ -290,8 +290,8 @@ missing or empty.
 Sign-off status
 ---------------
 
-The chip is not signed off. Every figure in this section comes from run 10:
-``make signoff`` from a clean checkout of commit 54a5fc8, taken to GDS, the
+The chip is not signed off. Every figure in this section comes from run 13:
+``make signoff`` from a clean checkout of commit 7009654, taken to GDS, the
 hand-off views, the whole sign-off run and the own checks. The verdict of
 its recorded sign-off run is ``SIGNOFF OPEN``: setup and hold in both modes
 at all three corners, clock-pin slew, slew and capacitance, DRC, LVS,
@@ -303,7 +303,7 @@ antennas and IR drop pass, and one item is open.
 
    * - figure
      - limit
-     - run 10
+     - run 13
    * - power at the testbench's workload, typical corner
      - reported
      - 126.9 mW
@@ -312,16 +312,16 @@ antennas and IR drop pass, and one item is open.
      - 0.95% (11.4 mV)
    * - setup, every mode and corner
      - 0 ns
-     - +0.121 ns
+     - +0.108 ns
    * - hold, every mode and corner
      - 0 ns
-     - +0.0040 ns (fast corner)
+     - +0.0188 ns (fast corner)
    * - core clock insertion, slow corner
      - 3.5 ns
-     - 2.673 ns (interface 1.456 ns)
+     - 2.660 ns (interface 1.457 ns)
    * - core clock skew, flops and SRAM clock pins
      - 0.6 ns
-     - 0.575 ns slow, 0.385 ns typical, 0.274 ns fast
+     - 0.564 ns slow, 0.378 ns typical, 0.270 ns fast
    * - slew and capacitance, slow corner
      - Liberty's limits, 300 fF
      - no pin over
@@ -330,10 +330,10 @@ antennas and IR drop pass, and one item is open.
      - no signal wire above Metal5; sign-off counts the 35 ports on their TopMetal2 bond pads (open, a fault of the check)
    * - SRAM antenna diodes joined to their pin on Metal2 or below
      - every diode
-     - 995 of 1,034 (open)
+     - 1,020 of 1,034 (open)
    * - hold buffers
      - 8% of the cell area
-     - 0.37% (292 buffers)
+     - 0.38% (298 buffers)
    * - scan chains, shift simulation of the final netlist
      - every chain
      - 55 passed, 0 failed
@@ -342,5 +342,5 @@ The clock figures come from the clock report of ``checks/clock_report.py``,
 at maximum RC for the slow corner and minimum RC for the fast one. The open
 items lie inside the chip, not at the ports, and the port timing above was
 met in both modes. The hand-off views of ``make handoff`` were built from
-run 10's final database; ``runs/padlist.txt`` and ``runs/clock_report.txt``
+run 13's final database; ``runs/padlist.txt`` and ``runs/clock_report.txt``
 are copies of its pad list and clock report.

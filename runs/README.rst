@@ -169,3 +169,14 @@ is standard cells without SRAMs and pads.
      - router 0; decks: 3 M2.b (jumpers), rule check 4 Metal2 spacing
      - 1,276,984
      - :doc:`run11_diode_joins`
+   * - 13
+     - 7009654, clean checkout, build folder seeded from run 12
+     - ``make signoff`` from the diode-joins stage on: GDS, views, whole
+       ``signoff run``, own checks; then ``--record`` and ``make handoff``
+     - +0.108 (sign-off)
+     - 0
+     - +0.0188 (sign-off, fast)
+     - 0
+     - router 0, antenna 0; decks pass
+     - 1,277,133
+     - :doc:`run13_release`

@@ -9,85 +9,99 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die with seal ring and fill (run 10): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
+![Routed die with seal ring and fill (run 13): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
 
-The design is not signed off. The latest build is run 10: `make signoff`
-from a clean checkout of commit 54a5fc8 with an empty build folder, taken
-from synthesis to a GDS with seal ring and fill, the hand-off views, the
-whole `signoff run` and the own checks (`runs/run10_release.rst`). Its
-recorded sign-off run gives `SIGNOFF OPEN`: setup and hold in both modes at
-all three corners, clocks, slew and capacitance, DRC, LVS, equivalence, gate
-simulation, crossings, antennas, IR drop and power pass. The one open
-sign-off item is `top_layer`, which counts the ports on their bond pads (a
-`tool:` row; the own check of the routed wires passes). Of the own checks,
-only the SRAM diode joins fail: 39 of the 1,034 SRAM antenna diodes join
-their pin only above Metal2, after three ways of mending that missed. The
-table says what is measured, with the commit and run of each figure.
-`signoff/pending` lists every known miss. This build is release 1.1
-(below); release 1.0 was run 8.
+The design is not signed off. The latest build is run 13: `make signoff` in a
+clean checkout of commit 7009654, taken to a GDS with seal ring and fill, the
+hand-off views, the whole `signoff run` and the own checks
+(`runs/run13_release.rst`). Its build folder was seeded from run 12, a build
+from an empty folder, and only the stages whose inputs changed ran again
+(diode joins, ECO, final, GDS). Its recorded sign-off run gives
+`SIGNOFF OPEN`: setup and hold in both modes at all three corners, clocks,
+slew and capacitance, DRC, LVS, equivalence, gate simulation, crossings,
+antennas, IR drop and power pass. The one open sign-off item is `top_layer`,
+which counts the ports on their bond pads (a `tool:` row; the own check of
+the routed wires passes). Of the own checks, only the SRAM diode joins fail:
+14 of the 1,034 SRAM antenna diodes join their pin only above Metal2 (39 in
+run 10), after four ways of mending it. The table says what is measured,
+with the commit and run of each figure. `signoff/pending` lists every known
+miss. This build is release 1.2 (below).
 
 ## Targets and results
 
-Run 10 is the flow of commit 54a5fc8 on 8 threads. Its sign-off figures come
+Run 13 is the flow of commit 7009654 on 8 threads. Its sign-off figures come
 from the whole `signoff run` recorded in `runs/signoff.csv`, and its
 own-check figures from the own checks of the same `make signoff`.
 
 | target | specification | measured | commit, run | status |
 | --- | --- | --- | --- | --- |
-| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 54a5fc8, run 10 sign-off, bench `workload` | met on RTL |
-| record latency after its last reference word | at most 10,800 cycles | 3,046 | 54a5fc8, run 10 sign-off, bench `workload` | met on RTL |
-| testbench on the RTL | all pass | all pass | run 10 sign-off, `bench` | met |
-| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, lines 99.9%, branches 99.1%) | run 10 sign-off, `mutants`, `coverage` | met |
-| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 10 sign-off | met |
-| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 10 sign-off, `goals`; floorplan check | met |
-| starting utilization | 52% | 52.13% | run 10, floorplan check | met |
-| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 10, floorplan check | met |
-| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 10 sign-off, `goals` | met |
-| global route overflow | none | 0 | run 10 | met |
-| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 10 sign-off | met |
-| SRAM antenna diodes joined on Metal2 or below | every diode | 995 of 1,034; 39 only through a higher metal; all on their pin's net | run 10, `flow/diode_join.py` on the final database | open |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 10, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
-| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | 54a5fc8, `flow/pdn.tcl`; run 10 sign-off `grid` | met |
-| setup, every mode and corner | WNS at least 0 | +0.121 ns | run 10 sign-off, `slack` | met |
-| hold, every mode and corner | WNS at least 0 | +0.0040 ns (fast corner) | run 10 sign-off, `slack` | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.673 ns, interface 1.456 ns, at slow | run 10, `checks/clock_report.py` | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.575 ns slow, 0.385 ns typical, 0.274 ns fast; interface 0.327 ns slow | run 10, `checks/clock_report.py` | met |
-| clock-pin slew at typical | at most 150 ps | 92.0 ps | run 10 sign-off, `clocks` | met |
-| slew and capacitance | Liberty's limits, 300 fF | no pin over | run 10 sign-off, `electrical` | met |
-| hold buffers | under 8% of cell area | 292 buffers, 0.37% | run 10, `checks/hold_share.py` | met |
-| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 10, `checks/scan_shift.py` | met |
-| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 10, `checks/xprop_reset.py` | met |
-| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | run 10 sign-off, `ir` | met |
-| power at the workload | reported | 126.9 mW at typical | run 10 sign-off, `power` | reported |
-| LVS | clean | pass | run 10 sign-off, `lvs` | met |
-| DRC, metal density included | clean, no waiver | pass | run 10 sign-off, `drc` | met |
+| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 7009654, run 13 sign-off, bench `workload` | met on RTL |
+| record latency after its last reference word | at most 10,800 cycles | 3,046 | 7009654, run 13 sign-off, bench `workload` | met on RTL |
+| testbench on the RTL | all pass | all pass | run 13 sign-off, `bench` | met |
+| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, control mutants 95%) | run 13 sign-off, `mutants`, `coverage` | met |
+| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 13 sign-off | met |
+| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 13 sign-off, `goals`; floorplan check | met |
+| starting utilization | 52% | 52.13% | run 13, floorplan check | met |
+| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 13, floorplan check | met |
+| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 13 sign-off, `goals` | met |
+| global route overflow | none | 0 | run 13 | met |
+| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 13 sign-off | met |
+| SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034; 14 only through a higher metal; all on their pin's net | run 13, `flow/diode_join.py` on the final database | open |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 13, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
+| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | 7009654, `flow/pdn.tcl`; run 13 sign-off `grid` | met |
+| setup, every mode and corner | WNS at least 0 | +0.108 ns | run 13 sign-off, `slack` | met |
+| hold, every mode and corner | WNS at least 0 | +0.0188 ns (fast corner) | run 13 sign-off, `slack` | met |
+| clock insertion from each pad | at most 3.5 ns | core 2.660 ns, interface 1.457 ns, at slow | run 13, `checks/clock_report.py` | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | run 13, `checks/clock_report.py` | met |
+| clock-pin slew at typical | at most 150 ps | 92.0 ps | run 13 sign-off, `clocks` | met |
+| slew and capacitance | Liberty's limits, 300 fF | no pin over | run 13 sign-off, `electrical` | met |
+| hold buffers | under 8% of cell area | 298 buffers, 0.38% | run 13, `checks/hold_share.py` | met |
+| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 13, `checks/scan_shift.py` | met |
+| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 13, `checks/xprop_reset.py` | met |
+| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | run 13 sign-off, `ir` | met |
+| power at the workload | reported | 126.9 mW at typical | run 13 sign-off, `power` | reported |
+| LVS | clean | pass | run 13 sign-off, `lvs` | met |
+| DRC, metal density included | clean, no waiver | pass | run 13 sign-off, `drc` | met |
 
 ## Open items
 
-- SRAM antenna diodes: 39 join their pin only above Metal2 (34 SRAM inputs
-  and 5 read-register gates, where the router reached the pin from Metal3
-  or Metal4). Three ways of mending it missed: two drawings of the joint
-  before routing (`runs/run07_channels.rst`), and Metal2 jumpers on the
-  routed database, which found room for 2 of the 39, since the router had
-  taken the Metal2 tracks between (`runs/run09_margins.rst`). A diode that
-  joins its gate only above Metal2 does not protect it while Metal1 and
-  Metal2 are etched; the kit's antenna rules, which `signoff` runs, pass.
+- SRAM antenna diodes: 14 join their pin only above Metal2 (10 SRAM inputs
+  and 4 read-register gates). A diode that joins its gate only above Metal2
+  does not protect it while Metal1 and Metal2 are etched; the kit's antenna
+  rules, which `signoff` runs, pass. Four ways were tried: two drawings of
+  the joint before routing (`runs/run07_channels.rst`), Metal2 jumpers clear
+  of every other net on the routed database (2 of 39,
+  `runs/run09_margins.rst`), and the stage `13_joins`, which draws jumpers
+  across other signal nets and routes those nets again
+  (`runs/run11_diode_joins.rst`). The last took the count from 39 to 14.
+  What limits it: the detailed router moves jumpered nets again while it
+  repairs the rerouted ones, the ECO's reroute moves others, and at the
+  final stage no Metal2 path to the remaining 14 keeps the spacing to the
+  other nets' wires.
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
   pads.
-- Surviving mutants. Run 10's sign-off runs list four: 6, 15, 17 and 97.
-  Of the five that release 1.0's sign-off runs listed, number 94 (a window loader that writes every strip word) is caught since
-  the `workload` run fails above 2,700 core cycles a macroblock (it gives
-  2,760 there, 2,562 without it). Numbers 6, 17 and 97 cannot change an
-  output, by the RTL: the parser's slot lookup term is implied by the other
-  term, the `u_cur1` read register reloads the value it holds while the
-  SRAM is idle, and the intra unit's toggled address bit reaches only an
-  idle RAM. Checks of those conditions, added to scratch copies of the RTL,
-  never fired in the twelve bench runs. Number 15 changes only when
-  `pix_ready` rises, which the interface specification leaves free, so no
-  test can hold it without a new rule there.
-- Hold at the fast corner has 4.0 ps to spare. The ECO repairs hold with a
-  0.05 ns margin on its own extraction (its input missed by 0.029 ns at
-  fast), and routing the changed nets leaves this much.
+- Surviving mutants. Run 13's sign-off runs list the same four as run 10:
+  6, 15, 17 and 97. Numbers 6, 17 and 97 cannot change an output, by the
+  RTL: the parser's slot lookup term is implied by the other term, the
+  `u_cur1` read register reloads the value it holds while the SRAM is idle,
+  and the intra unit's toggled address bit reaches only an idle RAM. Checks
+  of those conditions, added to scratch copies of the RTL, never fired in
+  the twelve bench runs. Number 15 changes only when `pix_ready` rises,
+  which the interface specification leaves free, so no test can hold it
+  without a new rule there.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. It is built from commit 7009654 (run 13); the
+tagged commit adds only the run's records, pictures, pending list and
+documents. The recorded sign-off run of this build gives `SIGNOFF OPEN`
+(29 passed; open: `routing`, whose `top_layer` item is the `tool:` row).
+Against release 1.1, SRAM diodes joined only above Metal2 fell from 39 to
+14, hold at the fast corner has 18.8 ps to spare (4.0 ps), and the
+hand-off timing models no longer carry the constraints' board driver. The
+hand-off views come from `make handoff` on the same database;
+`runs/padlist.txt` and `runs/clock_report.txt` are copies of two of them.
+`signoff/pending` holds exactly this run's misses.
 
 ## Release 1.1
 
@@ -145,11 +159,7 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   `make handoff-record RUN="run N"` copies the pad list and the clock
   report into `runs/`.
 - `make signoff` rebuilds everything to GDS and the views, and runs `signoff`
-  and the own checks below. It took 106 minutes on 8 threads in run 10, so it is not part of CI.
-- `make diode-wires-trial` runs `flow/diode_wires.py` on the ECO's database
-  into `build/trial/`: a trial of Metal2 jumpers from the SRAM diodes that
-  join their pin only above Metal2, which is not a stage of the flow
-  (`runs/run09_margins.rst`).
+  and the own checks below. It took 109 minutes on 8 threads from an empty build folder in run 12, so it is not part of CI.
 
 ## Own checks
 
