@@ -30,6 +30,7 @@ Results
    figures: 14_final_joins high_before 26
    figures: 14_final_joins high_after 14
    SIGNOFF OPEN bushlark (not signed off): 29 passed; open: routing; not applicable: frozen, rebuilt, levels, faults
+   (--record) SIGNOFF OPEN bushlark (not signed off): 28 passed; open: routing; not applicable: frozen, rebuilt, levels, faults, record
 
 .. list-table::
    :header-rows: 1
@@ -85,3 +86,7 @@ Not run
 Runs 11 to 13 were not repeated at another thread count. A build of commit
 7009654 from an empty folder was not made; its stages up to antenna repair
 are those of run 12, whose figures equal run 10's.
+
+The ``--record`` run gave ``SIGNOFF OPEN``, 28 passed, with ``record`` not
+applicable since it writes the record. No ``signoff run --release`` was made
+on this build.

@@ -1,16 +1,16 @@
 name,figure,value
 bushlark,bench_mb_cycles,2562
 bushlark,bench_record_latency,3046
-bushlark,cell_area_um2,1.27702e+06
+bushlark,cell_area_um2,1.27713e+06
 bushlark,core_area_um2,3.11232e+06
 bushlark,die_area_um2,6.18517e+06
 bushlark,excepted_endpoints,1724
 bushlark,exceptions,16
-bushlark,hold_slack_ns,0.003982
+bushlark,hold_slack_ns,0.018794
 bushlark,max_delays_ns,7.407
 bushlark,period_ns,7.407
-bushlark,power_mw,126.936
-bushlark,setup_slack_ns,0.120621
+bushlark,power_mw,126.937
+bushlark,setup_slack_ns,0.108054
 bushlark,synth_cells,123697
 bushlark,timed_endpoints,39315
-bushlark,wire_length_um,4.30954e+06
+bushlark,wire_length_um,4.30968e+06

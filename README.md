@@ -95,8 +95,9 @@ own-check figures from the own checks of the same `make signoff`.
 Release 1.2 is tagged `v1.2`. It is built from commit 7009654 (run 13); the
 tagged commit adds only the run's records, pictures, pending list and
 documents. The recorded sign-off run of this build gives `SIGNOFF OPEN`
-(29 passed; open: `routing`, whose `top_layer` item is the `tool:` row).
-Against release 1.1, SRAM diodes joined only above Metal2 fell from 39 to
+(28 passed; open: `routing`, whose `top_layer` item is the `tool:` row;
+the whole run before it gave 29 passed, `record` included). No
+`signoff run --release` was made on this build. Against release 1.1, SRAM diodes joined only above Metal2 fell from 39 to
 14, hold at the fast corner has 18.8 ps to spare (4.0 ps), and the
 hand-off timing models no longer carry the constraints' board driver. The
 hand-off views come from `make handoff` on the same database;
