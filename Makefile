@@ -5,7 +5,8 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff
+.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff \
+	eco-src eco-bench eco-function eco eco-views eco-handoff eco-signoff-run eco-own-checks
 
 all: ci
 
@@ -18,6 +19,37 @@ bench:
 
 function-ci:
 	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
+
+# ECO 1, the picture interrupt after delivery
+# The patched copy of the RTL and testbench, its synthesis and its layout live
+# under build/eco1; the base's sources and flow stay as they are.
+ECO_DIR := build/eco1
+ECO_CONFIG := signoff/bushlark_eco1.toml
+ECO_MAKE := $(MAKE) --no-print-directory -f eco/eco.mk
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+eco-src:
+	rm -rf $(ECO_DIR)/src
+	mkdir -p $(ECO_DIR)/src
+	cp -r rtl tb $(ECO_DIR)/src/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
+	python3 eco/design_json.py design.json $(ECO_DIR)/src eco/bench_runs.txt $(ECO_DIR)/src/design.json
+
+eco-bench: eco-src
+	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff/bench -j $(NUM_CORES)
+
+eco-function: eco-src
+	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff/function -j $(NUM_CORES)
+
+eco: eco-src gds
+	$(ECO_MAKE) eco-synth
+	$(ECO_MAKE) eco-gds
+
+eco-views:
+	$(ECO_MAKE) views
+
+eco-handoff:
+	$(ECO_MAKE) handoff
 
 # Reference model and cases
 cases:

@@ -279,10 +279,61 @@ their reset values on either reset.
 The interrupt causes are two sticky bits, ``picture`` and ``error``, cleared by
 reset and by the interrupt clear packet. ``irq`` is 1 while
 ``(picture and irq_en_picture) or (error and irq_en_error)`` holds, using the
-active enables. The picture cause is set when the record of a picture's last
-macroblock is built, a few result-port bytes before it leaves. A cause that is
+active enables. In releases 1.0 to 1.2 the picture cause is set when the
+record of a picture's last macroblock is built, which can be up to five
+records before it leaves. Release 1.3 sets it later, as the next section
+describes. A cause that is
 set and cleared by packets that arrive at once may leave ``irq`` high or low
 for the clear; the order is free.
+
+Picture interrupt from release 1.3
+----------------------------------
+
+Release 1.3 sets the picture cause only once the host has the whole picture.
+The cause is set by the rising edge of ``ifc_clk`` at which byte 9 of the
+record of the picture's last macroblock ``(width-1, height-1)`` moves, that
+is, at which ``res_valid`` and ``res_ready`` are both 1 for that byte. It is
+never set earlier. With ``irq_en_picture`` at 1, ``irq`` rises at the third
+rising edge of ``ifc_clk`` after that edge, or at the fourth where a
+synchronizer resolves late. When you take the picture interrupt, every record
+of the picture has therefore left the chip. The error cause, the enables and
+the interrupt clear packet work as the Registers section describes, and the
+picture cause rule given there applies to releases 1.0 to 1.2.
+
+The chip marks the last record of a picture when it builds it, with the
+active set of that picture, so a later configuration does not change which
+record sets the cause. The cases below follow from the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - A new configuration becomes active while the last record waits
+     - ``irq`` follows the active ``irq_en_picture`` at every moment. The
+       next picture's first data packet can make a pending configuration
+       active as soon as the last record is built, so the new set's enable
+       then decides whether the waiting record's cause drives ``irq``.
+   * - The chip reads an interrupt clear packet while the last record waits
+     - The packet clears a cause that is already set, for example an earlier
+       picture's, and has no effect on the waiting record. The cause is set
+       when byte 9 moves. Packets are read in order, so a clear packet sent
+       after the picture's last data packet is read only once that packet has
+       been taken.
+   * - A clear packet is read after byte 9 has moved
+     - It clears the cause. A clear that reaches the parser in the same core
+       cycle as the set is lost, since a set wins over a clear.
+   * - Either reset while the last record waits, or while it is partly read
+     - The record is lost, as the Reset section says. The cause is 0 after
+       the reset and stays 0, so ``irq`` does not rise for that picture.
+   * - A 1x1 picture
+     - Its only record is its last, and the cause is set when its byte 9
+       moves.
+   * - Back-to-back pictures
+     - The last record of each picture sets the cause when its byte 9 moves.
+       The cause is sticky, so without a clear in between ``irq`` stays 1
+       from the first picture on.
 
 Motion search
 -------------

@@ -602,3 +602,86 @@ takes 5 of the 180 Metal5 tracks in that span. Over each SRAM, Metal5 straps
 supply pins. Signals use Metal1 to Metal5.
 Static IR drop is at most 3% of the supply on each rail, fed from the supply
 pads. The chip is one flat level, so the whole 3% belongs to it.
+
+ECO 1, picture interrupt after delivery
+---------------------------------------
+
+Release 1.3 sets the picture cause when byte 9 of a picture's last record
+moves on the result port, as the interface specification's section "Picture
+interrupt from release 1.3" states. The change is made as an ECO on the
+routed release 1.2 database. The frozen RTL and flow stay as they are, and
+the RTL change is a patch in ``eco/`` that the build applies to a copy.
+
+The cause stays in the core domain, in the same ``cause_picture`` register
+of ``u_packet_parser``, so the interrupt clear packet and both enables act on
+it exactly as before. Only its set condition changes:
+
+#. The record builder's ``rec_last_in_pic`` flag is written into the result
+   FIFO as bit 80 of each entry. The FIFO grows from 80 to 81 bits, and the
+   new bit crosses like the other 80, read behind the synchronized write
+   pointer.
+#. ``u_result_port`` keeps a flag, ``picture_end``, that is 1 while its
+   output register holds byte 9 of a record whose bit 80 is set.
+#. At the edge where that byte moves, ``u_result_port`` inverts its
+   ``picture_sent`` register. The toggle crosses to the core domain through
+   a new ``sync_cell``, ``u_sent_sync``. A toggle is used because a byte
+   moves in one ``ifc_clk`` cycle, and a pulse of one cycle is not
+   guaranteed to be sampled by a level synchronizer in the other domain. The
+   two toggles of back-to-back 1x1 pictures are at least ten ``ifc_clk``
+   cycles apart.
+#. ``u_packet_parser`` registers the synchronized toggle in
+   ``picture_sent_seen``, and the set condition is the difference of the two.
+
+From the moving edge, the toggle takes two to three core cycles through
+``u_sent_sync``, one to set the cause and one for ``irq_level``, which then
+crosses back through ``u_irq_sync`` in two ``ifc_clk`` edges, and the result
+port registers ``irq`` at the next. At 135 MHz the four core cycles take
+22 to 30 ns, under one ``ifc_clk`` period, so ``irq`` rises at the third
+``ifc_clk`` edge after the move, or the fourth if a synchronizer resolves late.
+
+Cells
+~~~~~
+
+Resynthesis of the patched RTL gives these registers, which the ECO adds
+with the same names:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - domain
+     - placed beside
+   * - ``u_core.u_res_fifo.storage[0..3][80]``
+     - ``core_clk``
+     - the other result FIFO entries
+   * - ``u_core.u_result_port.picture_end``
+     - ``ifc_clk``
+     - the result port registers in the north-east corner
+   * - ``u_core.u_result_port.picture_sent``
+     - ``ifc_clk``
+     - the result port registers
+   * - ``u_core.u_sent_sync.meta``, ``u_core.u_sent_sync.q``
+     - ``core_clk``
+     - ``picture_sent``, so that the crossing wire is short
+   * - ``u_core.u_packet_parser.picture_sent_seen``
+     - ``core_clk``
+     - ``cause_picture``
+
+The logic around them is small: a hold multiplexer of two gates for each of
+the four storage bits, one four-input read multiplexer, a few gates for
+``picture_end`` and the toggle, an exclusive-NOR for the set condition, and
+a two-input gate that replaces the one cell of ``cause_picture``'s next-state
+logic that used ``rec_last_in_pic``. Each new flop is an
+``sg13g2_sdfrbpq_1``, like every flop of the base, the four storage flops
+with a tie-high reset. The estimate is 9 flops, about 16 other logic cells and
+4 tie cells added, 1 cell removed, and a few buffers on the two long nets
+from the FIFO storage to the result port (about 1,450 um) and from
+``u_sent_sync`` to ``cause_picture`` (about 1,400 um).
+
+Each new flop is clocked from the nearest leaf buffer of its own domain's
+tree that drives fewer than eight sinks, and is stitched into a scan chain of
+its domain next to the flop that it is placed beside, so two chains of the
+core and the interface chain each grow. No base cell moves. The new cells go
+into free sites next to the cells that they connect to, the touched nets are
+routed incrementally, and the GDS is written again with fill and seal ring.
+Timing is repaired on extracted parasitics only where the new paths miss.
