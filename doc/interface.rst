@@ -294,15 +294,28 @@ The cause is set by the rising edge of ``ifc_clk`` at which byte 9 of the
 record of the picture's last macroblock ``(width-1, height-1)`` moves, that
 is, at which ``res_valid`` and ``res_ready`` are both 1 for that byte. It is
 never set earlier. With ``irq_en_picture`` at 1, ``irq`` rises at the third
-rising edge of ``ifc_clk`` after that edge, or at the fourth where a
-synchronizer resolves late. When you take the picture interrupt, every record
-of the picture has therefore left the chip. The error cause, the enables and
-the interrupt clear packet work as the Registers section describes, and the
-picture cause rule given there applies to releases 1.0 to 1.2.
+or the fourth rising edge of ``ifc_clk`` after that edge. When you take the
+picture interrupt, every record of the picture has therefore left the chip.
+The error cause, the enables and the interrupt clear packet work as the
+Registers section describes, and the picture cause rule given there applies
+to releases 1.0 to 1.2.
 
 The chip marks the last record of a picture when it builds it, with the
 active set of that picture, so a later configuration does not change which
-record sets the cause. The cases below follow from the rule.
+record sets the cause.
+
+Two events of the pixel port act on the cause and on ``irq``. The chip reads
+packets in order. When it has read every earlier packet, it reads a packet's
+header within two ``ifc_clk`` cycles of accepting it. While a picture's last
+record waits, every record of the picture has been built, so every packet
+sent up to the picture's last data packet has been read. An interrupt clear
+packet acts when the chip reads it. A new configuration becomes active when
+the chip reads the header of the next picture's first data packet. ``irq``
+follows a clear or a change of the active ``irq_en_picture`` within four
+``ifc_clk`` cycles of the acceptance of that header. In the cases below, "in
+time" means accepted at least two ``ifc_clk`` cycles before the edge at
+which byte 9 moves, with no unread packet ahead of it, and "late" means
+accepted after that edge, with no unread packet ahead of it.
 
 .. list-table::
    :header-rows: 1
@@ -310,23 +323,30 @@ record sets the cause. The cases below follow from the rule.
 
    * - case
      - outcome
-   * - A new configuration becomes active while the last record waits
-     - ``irq`` follows the active ``irq_en_picture`` at every moment. The
-       next picture's first data packet can make a pending configuration
-       active as soon as the last record is built, so the new set's enable
-       then decides whether the waiting record's cause drives ``irq``.
-   * - The chip reads an interrupt clear packet while the last record waits
-     - The packet clears a cause that is already set, for example an earlier
+   * - A new configuration becomes active in time
+     - Its ``irq_en_picture`` decides whether the cause drives ``irq``. With
+       the new enable at 0, ``irq`` stays 0 when byte 9 moves. With it at 1,
+       ``irq`` rises as stated above.
+   * - A new configuration becomes active late
+     - The cause is set with the old enable active, so ``irq`` follows the
+       old enable first and then the new one.
+   * - An interrupt clear packet is read in time
+     - It clears a cause that is already set, for example an earlier
        picture's, and has no effect on the waiting record. The cause is set
-       when byte 9 moves. Packets are read in order, so a clear packet sent
-       after the picture's last data packet is read only once that packet has
-       been taken.
-   * - A clear packet is read after byte 9 has moved
-     - It clears the cause. A clear that reaches the parser in the same core
-       cycle as the set is lost, since a set wins over a clear.
+       when byte 9 moves.
+   * - A clear packet is read late
+     - It clears the cause. ``irq`` may be 1 for up to two cycles first, and
+       is 0 within four cycles of the clear's acceptance.
+   * - A clear packet or the next picture's first header is accepted within
+       two ``ifc_clk`` cycles before the edge at which byte 9 moves, or at it
+     - The order is free. The cause may end set or clear, and ``irq`` may be
+       1 for up to two cycles before it settles.
    * - Either reset while the last record waits, or while it is partly read
      - The record is lost, as the Reset section says. The cause is 0 after
        the reset and stays 0, so ``irq`` does not rise for that picture.
+   * - Either reset after byte 9 moves and before ``irq`` rises
+     - The cause is 0 after the reset, and ``irq`` does not rise for that
+       picture although every record has left.
    * - A 1x1 picture
      - Its only record is its last, and the cause is set when its byte 9
        moves.

@@ -624,20 +624,26 @@ it exactly as before. Only its set condition changes:
    output register holds byte 9 of a record whose bit 80 is set.
 #. At the edge where that byte moves, ``u_result_port`` inverts its
    ``picture_sent`` register. The toggle crosses to the core domain through
-   a new ``sync_cell``, ``u_sent_sync``. A toggle is used because a byte
-   moves in one ``ifc_clk`` cycle, and a pulse of one cycle is not
-   guaranteed to be sampled by a level synchronizer in the other domain. The
-   two toggles of back-to-back 1x1 pictures are at least ten ``ifc_clk``
-   cycles apart.
+   a new ``sync_cell``, ``u_sent_sync``. A toggle and an edge detector give
+   exactly one set pulse for each picture, whatever the ratio of the two
+   clocks. The toggles of back-to-back 1x1 pictures are at least ten
+   ``ifc_clk`` cycles apart, so every one is sampled.
 #. ``u_packet_parser`` registers the synchronized toggle in
-   ``picture_sent_seen``, and the set condition is the difference of the two.
+   ``picture_sent_seen``, and the set condition is the exclusive-OR of the
+   two.
 
-From the moving edge, the toggle takes two to three core cycles through
-``u_sent_sync``, one to set the cause and one for ``irq_level``, which then
-crosses back through ``u_irq_sync`` in two ``ifc_clk`` edges, and the result
-port registers ``irq`` at the next. At 135 MHz the four core cycles take
-22 to 30 ns, under one ``ifc_clk`` period, so ``irq`` rises at the third
-``ifc_clk`` edge after the move, or the fourth if a synchronizer resolves late.
+With ``d`` the delay from the moving edge to the D pin of
+``u_sent_sync.meta`` and ``d'`` that from ``irq_level`` to the D pin of
+``u_irq_sync.meta``, ``meta`` takes the toggle at the first core edge after
+``d``, ``q`` one core cycle later, ``cause_picture`` one more and
+``irq_level`` one more. ``irq_level`` therefore changes 3T + d to 4T + d
+after the moving edge (T = 7.407 ns), 22.2 to 29.6 ns plus ``d``, and
+reaches ``u_irq_sync`` by 4T + d + d'. While d + d' stays under one core
+period, that is before the next ``ifc_clk`` edge (37.04 ns), which samples
+it, so ``irq`` rises at the third ``ifc_clk`` edge. Both paths are crossing
+paths that the functional constraints bound to 7.407 ns each, so the bound
+that the interface states allows a fourth edge. The layout keeps both wires
+short, and the run record gives the two delays.
 
 Cells
 ~~~~~
@@ -668,20 +674,31 @@ with the same names:
      - ``cause_picture``
 
 The logic around them is small: a hold multiplexer of two gates for each of
-the four storage bits, one four-input read multiplexer, a few gates for
-``picture_end`` and the toggle, an exclusive-NOR for the set condition, and
-a two-input gate that replaces the one cell of ``cause_picture``'s next-state
-logic that used ``rec_last_in_pic``. Each new flop is an
-``sg13g2_sdfrbpq_1``, like every flop of the base, the four storage flops
-with a tie-high reset. The estimate is 9 flops, about 16 other logic cells and
-4 tie cells added, 1 cell removed, and a few buffers on the two long nets
-from the FIFO storage to the result port (about 1,450 um) and from
-``u_sent_sync`` to ``cause_picture`` (about 1,400 um).
+the four storage bits, one ``sg13g2_mux4_1`` read multiplexer, a few gates
+for ``picture_end`` and the toggle, an ``sg13g2_xnor2_1`` that gives the
+inverted set condition, and an ``sg13g2_nand2_1`` of that and the hold term
+of ``cause_picture`` (``cause_picture`` and not clear), which replaces the
+one ``sg13g2_o21ai_1`` of the base that used ``rec_last_in_pic``. After
+reset both toggle copies are 0, so the inverted set condition is 1 and the
+cause holds. Each new flop is an ``sg13g2_sdfrbpq_1``, like every flop of
+the base, the four storage flops with a tie-high reset. The estimate is 9
+flops, about 16 other logic cells and 4 tie cells added, 1 cell removed, and
+a few buffers on the two long nets, from the FIFO storage to the result port
+(about 1,450 um) and from ``u_sent_sync`` to ``cause_picture`` (about
+1,400 um).
 
 Each new flop is clocked from the nearest leaf buffer of its own domain's
-tree that drives fewer than eight sinks, and is stitched into a scan chain of
-its domain next to the flop that it is placed beside, so two chains of the
-core and the interface chain each grow. No base cell moves. The new cells go
-into free sites next to the cells that they connect to, the touched nets are
-routed incrementally, and the GDS is written again with fill and seal ring.
-Timing is repaired on extracted parasitics only where the new paths miss.
+tree that has room for it under the fanout limit of eight. The two
+``u_sent_sync`` flops share one core leaf, so that no skew lies between
+them. Each flop is stitched into a scan chain of its own domain, next to a
+flop of that domain beside it: the storage bits beside the other entries of
+bit 78, ``picture_end`` and ``picture_sent`` in the interface chain beside
+the result port registers, ``u_sent_sync`` beside ``irq_level`` (a core flop
+in the north-east corner), and ``picture_sent_seen`` beside
+``cause_picture``. No base cell moves. The routed database has filler cells
+in every free site, so the fillers are taken out where a new cell goes and
+put back around it. The touched nets are routed incrementally, antennas are
+checked and repaired, timing is repaired on extracted parasitics only where
+the new paths miss, and the GDS is written again with fill and seal ring.
+The clock report, scan shift and the other own checks are run again on the
+ECO's database.
