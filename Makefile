@@ -6,7 +6,7 @@ export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
 .PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff \
-	eco-src eco-bench eco-function eco eco-views eco-handoff eco-signoff-run eco-own-checks
+	eco-src eco-ci eco-bench eco-function eco eco-views eco-handoff eco-signoff-run eco-own-checks
 
 all: ci
 
@@ -38,6 +38,10 @@ eco-src:
 eco-bench: eco-src
 	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff/bench -j $(NUM_CORES)
 
+eco-ci: eco-src
+	python3 checks/eco_config.py $(ECO_CONFIG)
+	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench --out $(ECO_DIR)/signoff/ci -j $(NUM_CORES)
+
 eco-function: eco-src
 	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff/function -j $(NUM_CORES)
 
@@ -65,27 +69,53 @@ model-check:
 	python3 tests/model_selfcheck.py
 
 # Continuous integration
-ci: function-ci model-check cases-check flow-ci
+ci: function-ci model-check cases-check eco-ci flow-ci
 
 # Full sign-off from a clean checkout
-# The command runs first, then every own check, and the target fails if any
-# of them failed; signoff/pending lists the misses that are known.
-signoff: gds views
+# The base is built and signed off first, then the ECO on the base's final
+# database. For each, the command runs first and then every own check; the
+# target fails if any of them failed, and signoff/pending lists the misses
+# that are known.
+signoff: gds views eco eco-views
 	$(MAKE) signoff-run
 
 signoff-run:
 	@status=0; \
 	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) eco-signoff-run || status=1; \
 	exit $$status
 
+eco-signoff-run: eco-src
+	@status=0; \
+	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) -j $(NUM_CORES) || status=1; \
+	$(MAKE) eco-own-checks || status=1; \
+	exit $$status
+
+# Own checks of one final database
+# CHECK_DIR holds the stage databases, CHECK_FINAL the final one and
+# CHECK_PLACED the one that the floorplan check reads.
+CHECK_DIR ?= $(FLOW_DIR)
+CHECK_FINAL ?= $(CHECK_DIR)/14_final.odb
+CHECK_PLACED ?= $(CHECK_DIR)/9_dplace.odb
+CHECK_WORK ?= build/checks
 own-checks:
 	@status=0; \
-	python3 checks/scan_shift.py --netlist $(FLOW_DIR)/final.v --chains $(FLOW_DIR)/reports/scan_chains.txt || status=1; \
-	python3 checks/xprop_reset.py --netlist $(FLOW_DIR)/synth.v || status=1; \
-	python3 checks/clock_report.py --db $(FLOW_DIR)/14_final.odb || status=1; \
-	openroad -no_init -exit -python checks/hold_share.py $(FLOW_DIR)/14_final.odb || status=1; \
-	openroad -no_init -exit -python checks/floorplan_check.py $(FLOW_DIR)/9_dplace.odb || status=1; \
-	openroad -no_init -exit -python checks/signal_layers.py $(FLOW_DIR)/14_final.odb || status=1; \
-	openroad -no_init -exit -python flow/diode_join.py $(FLOW_DIR)/14_final.odb || status=1; \
+	python3 checks/scan_shift.py --netlist $(CHECK_DIR)/final.v --chains $(CHECK_DIR)/reports/scan_chains.txt \
+		--work $(CHECK_WORK)/scan_shift || status=1; \
+	python3 checks/xprop_reset.py --design $(CHECK_DESIGN) --netlist $(CHECK_DIR)/synth.v --work $(CHECK_WORK)/xprop_reset || status=1; \
+	python3 checks/clock_report.py --db $(CHECK_FINAL) --spef-prefix $(CHECK_DIR)/final \
+		--out $(CHECK_WORK)/clock_report.txt --work $(CHECK_WORK)/clock_report || status=1; \
+	openroad -no_init -exit -python checks/hold_share.py $(CHECK_FINAL) $(HOLD_SHARE_FLAGS) || status=1; \
+	openroad -no_init -exit -python checks/floorplan_check.py $(CHECK_PLACED) || status=1; \
+	openroad -no_init -exit -python checks/signal_layers.py $(CHECK_FINAL) || status=1; \
+	openroad -no_init -exit -python flow/diode_join.py $(CHECK_FINAL) || status=1; \
 	exit $$status
+CHECK_DESIGN ?= design.json
+
+# The ECO's database has no stage databases of its own before 15_eco1, so
+# the hold share counts the base's stages with the ECO's final database.
+eco-own-checks:
+	$(MAKE) own-checks CHECK_DIR=$(ECO_DIR) CHECK_FINAL=$(ECO_DIR)/16_final.odb CHECK_PLACED=$(ECO_DIR)/16_final.odb \
+		CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DIR)/src/design.json \
+		HOLD_SHARE_FLAGS="--flow $(FLOW_DIR) --logs $(FLOW_DIR)/logs"
