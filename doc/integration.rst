@@ -191,6 +191,30 @@ budgets hold at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
 and hold is also checked at the fast corner. ``test_mode`` and ``scan_en``
 are held at 0 in this mode and must be tied to ground in the application.
 
+Picture interrupt
+-----------------
+
+From release 1.3, ``irq`` with ``irq_en_picture`` at 1 tells you that every
+record of a picture has left the chip. The picture cause is set at the
+rising edge of ``ifc_clk`` at which byte 9 of the record of the picture's
+last macroblock is accepted, and ``irq`` rises at the third or fourth edge
+after it. The interface page gives the rule and its cases (section "Picture
+interrupt from release 1.3"). The error cause is unchanged.
+
+Your driver must keep reading records while it waits for the picture
+interrupt, because the interrupt waits for the last record to be read. A
+driver that holds ``res_ready`` low until ``irq`` rises waits forever from
+release 1.3 on, since the last record can then never leave.
+
+A board built for release 1.2 sees this change. Releases 1.0 to 1.2 set
+the picture cause when the picture's last record was built, so ``irq`` could
+rise while up to five records (fifty result bytes) still waited in the chip
+with ``res_ready`` low. A driver that reads until it has counted every record
+of the picture still works, and sees ``irq`` later. A driver that takes
+``irq`` as the end of the picture now finds every record delivered when it
+rises, where release 1.2 could still hold some. A driver that reads the
+result port only after ``irq`` gets no picture interrupt from release 1.3.
+
 Scan test
 ---------
 

@@ -19,3 +19,23 @@ reason = "filler cells are taken out where the new cells stand and put back arou
 scheme = "synchroniser"
 from = ["u_core.u_result_port.picture_sent"]
 reason = "a toggle that changes once for each picture, at least ten ifc_clk cycles apart, through u_sent_sync"
+
+# Size of the change, from the ECO plan: 9 flops, about 16 gates, 4 ties,
+# up to 6 buffers on the two long nets and a leaf buffer, with room for a
+# few antenna diodes; the one o21ai of the old set term goes
+[[goal]]
+figure = "cells_added"
+max = 45
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Nets of the new cells, the nets they tap and the removed gate's nets
+[[goal]]
+figure = "nets_rerouted"
+max = 100

@@ -92,8 +92,8 @@ own-check figures from the own checks of the same `make signoff`.
 
 ## Release 1.2
 
-Release 1.2 is tagged `v1.2`. It is built from commit 7009654 (run 13); the
-tagged commit adds only the run's records, pictures, pending list and
+Release 1.2 is commit 573a3e0. It is built from commit 7009654 (run 13); the
+release commit adds only the run's records, pictures, pending list and
 documents. The recorded sign-off run of this build gives `SIGNOFF OPEN`
 (28 passed; open: `routing`, whose `top_layer` item is the `tool:` row;
 the whole run before it gave 29 passed, `record` included). No
@@ -106,8 +106,8 @@ hand-off views come from `make handoff` on the same database;
 
 ## Release 1.1
 
-Release 1.1 is tagged `v1.1`. It is built from commit 54a5fc8 (run 10); the
-tagged commit adds only the run's records, pictures, pending list and
+Release 1.1 is commit 6c6bbb2. It is built from commit 54a5fc8 (run 10); the
+release commit adds only the run's records, pictures, pending list and
 documents. The
 recorded sign-off run of this build gives `SIGNOFF OPEN` (28 passed; open:
 `routing`, whose `top_layer` item is the `tool:` row), and the one
@@ -124,8 +124,8 @@ standing for the reason given under Open items; number 94 is caught.
 
 ## Release 1.0
 
-Release 1.0 is tagged `v1.0`. It is built from commit d2f9fa1 (run 8); the
-tagged commit adds only the run's records, pictures, pending list and
+Release 1.0 is commit 372d54b. It is built from commit d2f9fa1 (run 8); the
+release commit adds only the run's records, pictures, pending list and
 documents. The recorded sign-off run of this build gives
 `SIGNOFF OPEN` (27 passed; open: `electrical`, `routing`), and the one
 `signoff run --release` gives `SIGNOFF FAIL` (28 passed; failed: `routing`,
