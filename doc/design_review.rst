@@ -144,3 +144,117 @@ changes that they brought have not been reviewed.
      - The result-side registers of ``ifc_clk`` are fenced in the north-east
        corner, about as far from the ``ifc_clk`` pad as the pixel registers.
      - Clock report of run 4.
+
+ECO 1, picture interrupt after delivery
+---------------------------------------
+
+The plan of ECO 1 (doc/plan.rst, section "ECO 1, picture interrupt after
+delivery") and the interface section "Picture interrupt from release 1.3"
+were reviewed once before any patch was written, against the requirements
+only, by working cases through them. Every finding below was taken into the
+plan or the interface section before the patches. The bench runs named are
+those of the ECO's testbench (``eco/tb.patch``), run on the patched copy by
+``make eco-bench`` and ``make eco-function``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - high
+     - An interrupt clear packet that arrives while the last record waits
+       had no stated outcome: the plan did not say when the chip reads it
+       relative to the edge at which byte 9 moves, so a clear sent just
+       before that edge could either be lost or clear the new cause.
+     - The section states when a packet is read, defines "in time" (two
+       cycles or more before the edge, no unread packet ahead) and "late",
+       gives the outcome of each, and leaves the order free inside two
+       cycles of the edge.
+     - Bench runs ``cfg_change`` (clear in time), ``margins`` (clear in
+       time with a visible fall, clear late), ``plain`` (clear late) and
+       ``pause`` (clear at the edge after byte 9).
+   * - E2
+     - high
+     - With a new configuration active while the last record waits, the
+       plan did not say which ``irq_en_picture`` applies, and the new one
+       becomes active at an edge that the plan did not name.
+     - A configuration becomes active when the header of the next
+       picture's first data packet is read. The enable active when the
+       cause is set and after decides ``irq``; in time and late are defined
+       as for a clear.
+     - Bench runs ``cfg_change`` (enable 0 and 1 in time), ``edges``
+       (enable 0 late) and ``margins`` (enable 1 late, enable 0 late).
+   * - E3
+     - medium
+     - The plan named no testbench case, no constraint of the new crossing
+       and no sign-off configuration for the ECO.
+     - A testbench patch with a run for each case of the section. The
+       functional constraints already bound every path between the two
+       clocks to one core period (7.407 ns), so the new crossing needs no
+       new line. The ECO's configuration has the crossing's entry.
+     - ``make eco-bench`` (12 runs); the ``crossings`` and ``slack``
+       checks of the ECO's sign-off run.
+   * - E4
+     - medium
+     - The plan's count of the delay from byte 9 to ``irq`` did not carry
+       through the synchronizers and the ``ifc_clk`` edge that samples
+       ``irq_level``, and the section did not say which edge ``irq`` rises
+       at.
+     - The plan derives 3T + d to 4T + d to ``irq_level`` and the
+       sampling edge; the section states the third or fourth ``ifc_clk``
+       edge.
+     - Every bench run checks ``irq`` against that bound; the run record
+       gives d and d' from the ECO's timing.
+   * - E5
+     - high
+     - The plan did not give the polarity of the gates that replace the
+       base's ``sg13g2_o21ai_1`` at the D pin of ``cause_picture``. The
+       wrong one sets the cause without a toggle, or never.
+     - An exclusive-NOR gives the inverted set condition, and a nand2 of
+       that and the hold term drives D. After reset both toggle copies are
+       0, so the cause holds.
+     - Equivalence of the ECO's netlist with the resynthesized RTL
+       (``equiv``); the bench runs on the gate-level netlist
+       (``gatesim``).
+   * - E6
+     - medium
+     - The plan stitched the synchronizer's flops without saying where, so
+       a chain could end on ``u_sent_sync.meta``, and clocked its two flops
+       from the nearest leaves without saying they must share one.
+     - Both ``u_sent_sync`` flops share one core leaf and are stitched
+       ahead of ``irq_level``, in the order ``meta``, ``q``, so no chain ends
+       on ``meta``.
+     - ``crossings`` in the ECO's sign-off run; ``checks/scan_shift.py``
+       and the clock report on the ECO's database.
+   * - E7
+     - medium
+     - The routed database has filler cells in every free site, so the new
+       cells had nowhere to go, and the plan named no antenna repair of the
+       new wires or new clock report.
+     - Fillers are taken out and put back around the new cells; antennas
+       are checked and repaired after routing; the clock report runs on the
+       ECO's database.
+     - The ECO's run record (placement, antenna rounds, clock report).
+   * - E8
+     - low
+     - The plan gave no reason for a toggle across the crossing rather
+       than a pulse.
+     - The plan gives it: a toggle and an edge detector give exactly one
+       set for each picture whatever the ratio of the clocks, and
+       back-to-back 1x1 pictures toggle at least ten ``ifc_clk`` cycles
+       apart.
+     - Bench run ``tiny`` (back-to-back 1x1 pictures).
+   * - E9
+     - medium
+     - A reset after byte 9 moves and before ``irq`` rises had no stated
+       outcome.
+     - The section states it: the cause is 0 after the reset and ``irq``
+       does not rise for that picture.
+     - Bench runs ``reset_core`` and ``reset_ifc`` (reset between the
+       first and second edges after byte 9, while the last record waits,
+       and while it is partly read).
