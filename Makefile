@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff \
+.PHONY: eco-bench-old-rtl all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff \
 	eco-src eco-ci eco-bench eco-function eco eco-views eco-handoff eco-signoff-run eco-own-checks
 
 all: ci
@@ -45,6 +45,25 @@ eco-ci: eco-src
 eco-function: eco-src
 	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) --only lock,design,bench,mutants,coverage --out $(ECO_DIR)/signoff/function -j $(NUM_CORES)
 
+# Run the ECO's testbench on release 1.2's RTL, where it must fail
+# The copy has the testbench patch alone; the target fails if bench passes.
+ECO_OLD_DIR := build/eco1_old_rtl
+
+eco-bench-old-rtl:
+	rm -rf $(ECO_OLD_DIR)
+	mkdir -p $(ECO_OLD_DIR)/src
+	cp -r rtl tb $(ECO_OLD_DIR)/src/
+	patch -s -p1 -d $(ECO_OLD_DIR)/src < eco/tb.patch
+	python3 eco/design_json.py design.json $(ECO_OLD_DIR)/src eco/bench_runs.txt $(ECO_OLD_DIR)/src/design.json
+	sed 's|^design = .*|design = "$(ECO_OLD_DIR)/src/design.json"|' $(ECO_CONFIG) > $(ECO_OLD_DIR)/bushlark_eco1_old_rtl.toml
+	-env -u BUSHLARK_FLOW_SDC signoff run $(ECO_OLD_DIR)/bushlark_eco1_old_rtl.toml --only lock,design,bench \
+		--out $(ECO_OLD_DIR)/signoff -v -j $(NUM_CORES) > $(ECO_OLD_DIR)/bench.log 2>&1
+	grep -h "BENCH FAIL" $(ECO_OLD_DIR)/bench.log | sort | uniq -c | sort -rn | head -n 20 || true
+	python3 -c "import json, sys; checks = json.load(open('$(ECO_OLD_DIR)/signoff/report.json'))['checks']; \
+		status = {name: checks.get(name, {}).get('status') for name in ('lock', 'design', 'bench')}; \
+		print('eco: on release 1.2 RTL', status); \
+		sys.exit(0 if status == {'lock': 'pass', 'design': 'pass', 'bench': 'fail'} else 1)"
+
 eco: eco-src gds
 	$(ECO_MAKE) eco-synth
 	$(ECO_MAKE) eco-gds
@@ -69,7 +88,7 @@ model-check:
 	python3 tests/model_selfcheck.py
 
 # Continuous integration
-ci: function-ci model-check cases-check eco-ci flow-ci
+ci: function-ci model-check cases-check eco-ci eco-bench-old-rtl flow-ci
 
 # Full sign-off from a clean checkout
 # The base is built and signed off first, then the ECO on the base's final
