@@ -572,6 +572,29 @@ exec env STAGE_INPUT=$::env(FLOW_DIR)/${stage}_check.odb EXTRACT_PREFIX=$::env(F
 file delete $::env(FLOW_DIR)/${stage}_check.odb
 read_corner_spefs [dict create slow $::env(FLOW_DIR)/${stage}_check_slow.spef fast $::env(FLOW_DIR)/${stage}_check_fast.spef]
 report_stage_timing $stage
+
+# Report the two crossing delays of the interrupt's latency, d and d'
+set crossing_report [open $::env(FLOW_DIR)/reports/${stage}_crossings.rpt w]
+foreach corner {slow fast} {
+    foreach {from to} {
+        {u_core.u_result_port.picture_sent$_DFFE_PN0P_} {u_core.u_sent_sync.meta$_DFF_PN0_/D}
+        {u_core.u_packet_parser.irq_level$_DFF_PN0_} {u_core.u_irq_sync.meta$_DFF_PN0_/D}
+    } {
+        set paths [find_timing_paths -corner $corner -path_delay max -from [get_cells $from] -to [get_pins $to]]
+        if {[llength $paths] != 1} {
+            error "eco: [llength $paths] timed paths from $from to $to"
+        }
+        set path_end [lindex $paths 0]
+        set latency [$path_end source_clk_latency]
+        set delay [expr {[$path_end data_arrival_time] - $latency}]
+        set line "crossing: $corner [string map {\\ {}} $from] to $to [sta::format_time $delay 3] ns after its clock pin, launch clock latency [sta::format_time $latency 3] ns, slack [sta::format_time [$path_end slack] 3] ns"
+        puts $line
+        puts $crossing_report $line
+    }
+}
+close $crossing_report
+report_checks -corner slow -path_delay max -through [get_pins {u_core.u_sent_sync.meta$_DFF_PN0_/D}] \
+    -format full_clock_expanded >> $::env(FLOW_DIR)/reports/${stage}_crossings.rpt
 report_stage_figures $stage [dict create cells_added [llength $added] cells_removed [llength $removed] \
     nets_rerouted [llength $rerouted] router_violations $violations antenna_nets $antennas antenna_rounds $rounds]
 write_stage_output
