@@ -104,7 +104,7 @@ proc add_cell {master name x y} {
     if {$cell eq "NULL"} {
         error "eco: no master $master"
     }
-    if {[$::block findInst $name] ne "NULL"} {
+    if {[$::block findInst $name] ne "NULL" || [$::block findNet $name] ne "NULL"} {
         error "eco: $name is already in the database"
     }
     set inst [odb::dbInst_create $::block $cell $name]
@@ -114,8 +114,10 @@ proc add_cell {master name x y} {
     return $inst
 }
 
+# A net never takes a cell's name, since the parasitics name a net's inner
+# nodes NET:N and a reader takes CELL:N for a pin of the cell.
 proc add_net {name} {
-    if {[$::block findNet $name] ne "NULL"} {
+    if {[$::block findNet $name] ne "NULL" || [$::block findInst $name] ne "NULL"} {
         error "eco: net $name is already in the database"
     }
     return [odb::dbNet_create $::block $name]
@@ -295,13 +297,13 @@ for {set k 0} {$k < 4} {incr k} {
     set keep [add_cell sg13g2_nand2_1 eco1_storage${k}_keep [expr {$x - 4}] $y]
     connect $keep A $hold_tap
     connect $keep B [lindex $storage_q $k]
-    set keep_net [add_net eco1_storage${k}_keep]
+    set keep_net [add_net eco1_storage${k}_keep_out]
     connect $keep Y $keep_net
     set write [add_cell sg13g2_o21ai_1 eco1_storage${k}_next [expr {$x - 8}] $y]
     connect $write A1 $last_n
     connect $write A2 $hold_tap
     connect $write B1 $keep_net
-    set next_net [add_net eco1_storage${k}_next]
+    set next_net [add_net eco1_storage${k}_next_out]
     connect $write Y $next_net
     connect $flop($k) D $next_net
     clock_from_leaf [list $flop($k)] clknet_leaf_*_core_clk_p2c_regs
@@ -318,7 +320,7 @@ foreach k {0 1 2 3} {
 }
 connect $read_mux S0 [tap [pin_net $read_bin0 Q] $x $y 1]
 connect $read_mux S1 [tap [pin_net $read_bin1 Q] $x $y 1]
-set read_near [add_net eco1_read_bit80]
+set read_near [add_net eco1_read_bit80_out]
 connect $read_mux X $read_near
 
 lassign [location_um $byte_index0] port_x port_y
@@ -342,23 +344,37 @@ set picture_end [add_cell sg13g2_sdfrbpq_1 {u_core.u_result_port.picture_end$_DF
 set picture_end_q [add_net u_core.u_result_port.picture_end]
 connect $picture_end Q $picture_end_q
 connect $picture_end RESET_B [tap [pin_net $byte_index0 RESET_B] $port_xd $port_yd 2]
-set ready_tap [tap $res_ready_net $port_xd $port_yd 2]
+set ready_near [tap $res_ready_net $port_xd $port_yd 1]
+
+# Delay res_ready for the new port registers
+# res_ready reaches them through two gates, straight from its pad with no
+# input delay at the hold check, and run 14's first ECO pass missed hold by
+# 0.43 ns at the slow corner and 0.28 ns at the fast one. Two delay cells add
+# about 1.27 and 0.57 ns; the path has over 15 ns of setup to spare.
+set ready_delayed $ready_near
+foreach stage_index {0 1} {
+    set delay_cell [add_cell sg13g2_dlygate4sd3_1 eco1_res_ready_delay$stage_index [expr {$port_x - 6 - 6 * $stage_index}] [expr {$port_y - 11.34}]]
+    connect $delay_cell A $ready_delayed
+    set ready_delayed [add_net eco1_res_ready_delayed$stage_index]
+    connect $delay_cell X $ready_delayed
+}
+set ready_tap $ready_delayed
 set valid_tap [tap [pin_net $res_valid_flop Q] $port_xd $port_yd 2]
 set hold_out [add_cell sg13g2_nor2b_1 eco1_picture_end_hold [expr {$port_x - 6}] [expr {$port_y - 7.56}]]
 connect $hold_out A $ready_tap
 connect $hold_out B_N $valid_tap
-set hold_out_net [add_net eco1_picture_end_hold]
+set hold_out_net [add_net eco1_picture_end_hold_out]
 connect $hold_out Y $hold_out_net
 set end_select [add_cell sg13g2_a22oi_1 eco1_picture_end_select [expr {$port_x - 12}] [expr {$port_y - 7.56}]]
 connect $end_select A1 [tap $read_strobe $port_xd $port_yd 1]
 connect $end_select A2 $read_far
 connect $end_select B1 $hold_out_net
 connect $end_select B2 $picture_end_q
-set end_select_net [add_net eco1_picture_end_select]
+set end_select_net [add_net eco1_picture_end_select_out]
 connect $end_select Y $end_select_net
 set end_next [add_cell sg13g2_inv_1 eco1_picture_end_next [expr {$port_x - 16}] [expr {$port_y - 7.56}]]
 connect $end_next A $end_select_net
-set end_next_net [add_net eco1_picture_end_next]
+set end_next_net [add_net eco1_picture_end_next_out]
 connect $end_next Y $end_next_net
 connect $picture_end D $end_next_net
 
@@ -376,7 +392,7 @@ connect $moved Y $moved_net
 set toggle [add_cell sg13g2_xnor2_1 eco1_picture_sent_next [expr {$port_x - 28}] [expr {$port_y - 7.56}]]
 connect $toggle A $picture_sent_q
 connect $toggle B $moved_net
-set toggle_net [add_net eco1_picture_sent_next]
+set toggle_net [add_net eco1_picture_sent_next_out]
 connect $toggle Y $toggle_net
 connect $picture_sent D $toggle_net
 clock_from_leaf [list $picture_end $picture_sent] clknet_leaf_*_ifc_clk_p2c
@@ -433,7 +449,7 @@ connect $seen RESET_B [tap [pin_net $cause_flop RESET_B] [ord::microns_to_dbu $c
 set edge [add_cell sg13g2_xnor2_1 eco1_picture_set_n [expr {$cause_x + 8}] [expr {$cause_y + 3.78}]]
 connect $edge A $sent_far
 connect $edge B $seen_q
-set edge_net [add_net eco1_picture_set_n]
+set edge_net [add_net eco1_picture_set_n_out]
 connect $edge Y $edge_net
 set cause_set [add_cell sg13g2_nand2_1 eco1_cause_picture_next [expr {$cause_x + 12}] $cause_y]
 connect $cause_set A $cause_hold
