@@ -11,8 +11,16 @@ gds = "build/eco1/final.gds"
 [frozen]
 start = "build/flow/14_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["FILLER_*"]
-reason = "filler cells are taken out where the new cells stand and put back around them"
+except = [
+    "_168380_",
+    "eco1_clkbuf_leaf_0",
+    "u_core.u_res_fifo.storage*80*",
+    "u_core.u_result_port.picture_end$_DFFE_PN0P_",
+    "u_core.u_result_port.picture_sent$_DFFE_PN0P_",
+    "u_core.u_sent_sync.*",
+    "u_core.u_packet_parser.picture_sent_seen$_DFF_PN0_",
+]
+reason = "the ECO removes the o21ai of the old set term of cause_picture, and its nine new flops join their domains' trees, two of them on a new leaf buffer beside the result port, whose leaves are all at the fanout limit"
 
 # Picture-sent toggle from the result port to the parser
 [[crossing]]
