@@ -105,7 +105,10 @@ signoff-run:
 	$(MAKE) eco-signoff-run || status=1; \
 	exit $$status
 
-eco-signoff-run: eco-src
+# The patched copy must stand as make eco left it, since a sign-off run may
+# be reading it beside this one.
+eco-signoff-run:
+	@test -f $(ECO_DIR)/src/design.json || { echo "eco: no patched copy, run make eco-src first"; exit 1; }
 	@status=0; \
 	env -u BUSHLARK_FLOW_SDC signoff run $(ECO_CONFIG) -j $(NUM_CORES) || status=1; \
 	$(MAKE) eco-own-checks || status=1; \
