@@ -121,6 +121,7 @@ CHECK_DIR ?= $(FLOW_DIR)
 CHECK_FINAL ?= $(CHECK_DIR)/14_final.odb
 CHECK_PLACED ?= $(CHECK_DIR)/9_dplace.odb
 CHECK_WORK ?= build/checks
+CHECK_REPORTS ?= $(CHECK_DIR)/reports
 own-checks:
 	@status=0; \
 	python3 checks/scan_shift.py --netlist $(CHECK_DIR)/final.v --chains $(CHECK_DIR)/reports/scan_chains.txt \
@@ -129,15 +130,17 @@ own-checks:
 	python3 checks/clock_report.py --db $(CHECK_FINAL) --spef-prefix $(CHECK_DIR)/final \
 		--out $(CHECK_WORK)/clock_report.txt --work $(CHECK_WORK)/clock_report || status=1; \
 	openroad -no_init -exit -python checks/hold_share.py $(CHECK_FINAL) $(HOLD_SHARE_FLAGS) || status=1; \
-	openroad -no_init -exit -python checks/floorplan_check.py $(CHECK_PLACED) || status=1; \
+	openroad -no_init -exit -python checks/floorplan_check.py $(CHECK_PLACED) $(CHECK_REPORTS) || status=1; \
 	openroad -no_init -exit -python checks/signal_layers.py $(CHECK_FINAL) || status=1; \
 	openroad -no_init -exit -python flow/diode_join.py $(CHECK_FINAL) || status=1; \
 	exit $$status
 CHECK_DESIGN ?= design.json
 
 # The ECO's database has no stage databases of its own before 15_eco1, so
-# the hold share counts the base's stages with the ECO's final database.
+# the hold share counts the base's stages with the ECO's final database, and
+# the floorplan check reads the base's die report, whose floorplan the ECO
+# keeps.
 eco-own-checks:
 	$(MAKE) own-checks CHECK_DIR=$(ECO_DIR) CHECK_FINAL=$(ECO_DIR)/16_final.odb CHECK_PLACED=$(ECO_DIR)/16_final.odb \
-		CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DIR)/src/design.json \
+		CHECK_WORK=$(ECO_DIR)/checks CHECK_DESIGN=$(ECO_DIR)/src/design.json CHECK_REPORTS=$(FLOW_DIR)/reports \
 		HOLD_SHARE_FLAGS="--flow $(FLOW_DIR) --logs $(FLOW_DIR)/logs"

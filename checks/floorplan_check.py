@@ -54,12 +54,19 @@ def microns(value):
 
 
 # Read the inputs
-if len(sys.argv) != 2:
-    sys.exit("usage: floorplan_check.py PLACED.odb")
+if len(sys.argv) not in (2, 3):
+    sys.exit("usage: floorplan_check.py PLACED.odb [REPORTS]")
 placed = sys.argv[1]
 if not os.path.isfile(placed):
     sys.exit("floorplan check: no database %s" % placed)
-reports = placed.rsplit("/", 1)[0] + "/reports" if "/" in placed else "reports"
+
+# Read the floorplan's die report beside the database, or from the folder given
+if len(sys.argv) == 3:
+    reports = sys.argv[2]
+else:
+    reports = placed.rsplit("/", 1)[0] + "/reports" if "/" in placed else "reports"
+if not os.path.isfile(reports + "/die.rpt"):
+    sys.exit("floorplan check: no die report %s/die.rpt" % reports)
 print("floorplan check of %s" % placed)
 settings = read_settings("flow/config.mk")
 die_report = read_report(reports + "/die.rpt")
@@ -209,6 +216,7 @@ for upper, lower in PAIRS:
     outside = []
     others = []
     flops = 0
+    diodes = 0
     for wrapper in (upper, lower):
         for iterm in srams[wrapper].getITerms():
             if not iterm.getMTerm().getName().startswith("A_DOUT") or iterm.getNet() is None:
@@ -217,7 +225,10 @@ for upper, lower in PAIRS:
                 inst = load.getInst()
                 if not load.isInputSignal() or inst.getName() == srams[wrapper].getName():
                     continue
-                if not inst.getMaster().getName().startswith("sg13g2_sdf"):
+                # Count antenna diodes apart, since a routed database has one on each output
+                if inst.getMaster().getName() == "sg13g2_antennanp":
+                    diodes += 1
+                elif not inst.getMaster().getName().startswith("sg13g2_sdf"):
                     others.append(inst.getName())
                 else:
                     flops += 1
@@ -225,7 +236,8 @@ for upper, lower in PAIRS:
                     if box.yMin() < south or box.yMax() > north:
                         outside.append(inst.getName())
     check("read registers " + upper, flops > 0 and not outside and not others,
-          "%d flops on A_DOUT, %d outside the channel, %d other loads %s" % (flops, len(outside), len(others), " ".join((outside + others)[:3])))
+          "%d flops on A_DOUT, %d outside the channel, %d antenna diodes, %d other loads %s"
+          % (flops, len(outside), diodes, len(others), " ".join((outside + others)[:3])))
 
 # Result-side interface registers in the north-east corner
 corner_x = core.xMax() - int(float(settings["BUSHLARK_RESULT_REGION_WIDTH"]) * 1000)
