@@ -191,6 +191,35 @@ budgets hold at the slow corner (1.08 V, 125 C) with 5% on-chip variation,
 and hold is also checked at the fast corner. ``test_mode`` and ``scan_en``
 are held at 0 in this mode and must be tied to ground in the application.
 
+Power
+-----
+
+At the testbench's sustained workload, at the typical corner, the chip
+draws 127.0 mW. Most of it is in the clocks and the registers
+they drive, not in the logic between them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power
+   * - clock tree
+     - 50.4 mW
+   * - registers
+     - 49.7 mW
+   * - SRAMs
+     - 16.1 mW
+   * - combinational logic
+     - 10.7 mW
+   * - pads
+     - 0.1 mW
+
+Internal power is 100.0 mW of the total, switching power 26.9 mW and
+leakage 0.02 mW. These figures come from the power check of
+run 14's recorded sign-off run of release 1.3. Release 1.2 drew 126.9 mW,
+with the same split to within 0.05 mW a group. They leave out glitch
+power, since the activity comes from a simulation without cell delays.
+
 Picture interrupt
 -----------------
 
@@ -314,23 +343,26 @@ missing or empty.
 Sign-off status
 ---------------
 
-The chip is not signed off. Every figure in this section comes from run 13:
-``make signoff`` from a clean checkout of commit 7009654, taken to GDS, the
-hand-off views, the whole sign-off run and the own checks. The verdict of
-its recorded sign-off run is ``SIGNOFF OPEN``: setup and hold in both modes
-at all three corners, clock-pin slew, slew and capacitance, DRC, LVS,
-equivalence, gate simulation, clock-domain crossings, the power grid,
-antennas and IR drop pass, and one item is open.
+The chip is not signed off. Every figure in this section comes from run 14,
+release 1.3: release 1.2's database rebuilt from an empty build folder, with
+ECO 1 on it, taken to GDS, the hand-off views, the whole sign-off run and the
+own checks. The verdict of its recorded sign-off run is ``SIGNOFF FAIL``
+only because a goal of the ECO's own, on the number of rerouted nets, was
+missed before it was listed as open (120 nets against 100); with it listed,
+the verdict is ``SIGNOFF OPEN``. Setup and hold in both modes at all three
+corners, clock-pin slew, slew and capacitance, DRC, LVS, equivalence, the
+frozen check against release 1.2, gate simulation, clock-domain crossings,
+the power grid, antennas and IR drop pass.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run 13
+     - run 14
    * - power at the testbench's workload, typical corner
      - reported
-     - 126.9 mW
+     - 127.0 mW
    * - static IR drop, worst rail
      - 3%
      - 0.95% (11.4 mV)
@@ -339,13 +371,13 @@ antennas and IR drop pass, and one item is open.
      - +0.108 ns
    * - hold, every mode and corner
      - 0 ns
-     - +0.0188 ns (fast corner)
+     - +0.0189 ns (fast corner)
    * - core clock insertion, slow corner
      - 3.5 ns
-     - 2.660 ns (interface 1.457 ns)
+     - 2.663 ns (interface 1.532 ns)
    * - core clock skew, flops and SRAM clock pins
      - 0.6 ns
-     - 0.564 ns slow, 0.378 ns typical, 0.270 ns fast
+     - 0.567 ns slow, 0.379 ns typical, 0.270 ns fast (interface 0.405 ns slow)
    * - slew and capacitance, slow corner
      - Liberty's limits, 300 fF
      - no pin over
@@ -357,7 +389,7 @@ antennas and IR drop pass, and one item is open.
      - 1,020 of 1,034 (open)
    * - hold buffers
      - 8% of the cell area
-     - 0.38% (298 buffers)
+     - 0.38% (298 buffers, and 2 delay cells of the ECO)
    * - scan chains, shift simulation of the final netlist
      - every chain
      - 55 passed, 0 failed
@@ -365,6 +397,6 @@ antennas and IR drop pass, and one item is open.
 The clock figures come from the clock report of ``checks/clock_report.py``,
 at maximum RC for the slow corner and minimum RC for the fast one. The open
 items lie inside the chip, not at the ports, and the port timing above was
-met in both modes. The hand-off views of ``make handoff`` were built from
-run 13's final database; ``runs/padlist.txt`` and ``runs/clock_report.txt``
-are copies of its pad list and clock report.
+met in both modes. The hand-off views of ``make eco-handoff`` were built
+from run 14's final database of ECO 1; ``runs/padlist.txt`` and
+``runs/clock_report.txt`` are copies of its pad list and clock report.

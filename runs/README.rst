@@ -180,3 +180,13 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,277,133
      - :doc:`run13_release`
+   * - 14
+     - 351689f for the base, c2f11c1 for the ECO (stages as in 8d6e59e); clean checkout, empty build folder
+     - base to GDS and views (equal to run 13's database), ECO 1 on it, ``make signoff`` of both configurations with own checks; then ``--record`` and ``--release`` on each and ``make eco-handoff``
+     - +0.108 (sign-off, ECO)
+     - 0
+     - +0.0189 (sign-off, fast, ECO)
+     - not reported (incremental global route)
+     - router 0, antenna 0; decks pass
+     - 1,278,140
+     - :doc:`run14_release`

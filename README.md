@@ -9,59 +9,68 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die with seal ring and fill (run 13): SRAM column near the west edge, logic east of it, pad ring](runs/layout_final.png)
+![Routed die of release 1.3 with seal ring and fill (run 14): SRAM column near the west edge, logic east of it, pad ring](runs/layout_eco1.png)
 
-The design is not signed off. The latest build is run 13: `make signoff` in a
-clean checkout of commit 7009654, taken to a GDS with seal ring and fill, the
-hand-off views, the whole `signoff run` and the own checks
-(`runs/run13_release.rst`). Its build folder was seeded from run 12, a build
-from an empty folder, and only the stages whose inputs changed ran again
-(diode joins, ECO, final, GDS). Its recorded sign-off run gives
-`SIGNOFF OPEN`: setup and hold in both modes at all three corners, clocks,
-slew and capacitance, DRC, LVS, equivalence, gate simulation, crossings,
-antennas, IR drop and power pass. The one open sign-off item is `top_layer`,
-which counts the ports on their bond pads (a `tool:` row; the own check of
-the routed wires passes). Of the own checks, only the SRAM diode joins fail:
-14 of the 1,034 SRAM antenna diodes join their pin only above Metal2 (39 in
-run 10), after four ways of mending it. The table says what is measured,
-with the commit and run of each figure. `signoff/pending` lists every known
-miss. This build is release 1.2 (below).
+The design is not signed off. Release 1.3 is the latest build (run 14,
+`runs/run14_release.rst`): release 1.2's database, rebuilt from an empty
+build folder, with ECO 1 on it, after which the picture interrupt waits
+until the last record of the picture has left the result port. Its sign-off
+configuration `bushlark_eco1` gives `SIGNOFF OPEN` with 29
+passed (the whole run after the ECO's missed goal was listed as open):
+setup and hold in both modes at all three corners, clocks, slew and
+capacitance, DRC, LVS, equivalence with the resynthesized RTL, the frozen
+check against release 1.2's database, gate simulation, crossings, antennas,
+IR drop and power pass. Two items are open. One is `top_layer`, which counts
+the ports on their bond pads (a `tool:` row; the own check of the routed
+wires passes), the same as the base's. The other is the ECO's own goal on
+rerouted nets: 120 nets were rerouted against a goal of 100, set before
+the run from the 73 nets whose pins change. Of the own checks,
+only the SRAM diode joins fail, as in the base: 14 of the 1,034 SRAM antenna
+diodes join their pin only above Metal2. The table gives the measured
+figures of release 1.3 beside those of release 1.2, with the run of each.
+`signoff/pending` lists every known miss of both configurations.
 
 ## Targets and results
 
-Run 13 is the flow of commit 7009654 on 8 threads. Its sign-off figures come
-from the whole `signoff run` recorded in `runs/signoff.csv`, and its
-own-check figures from the own checks of the same `make signoff`.
+Run 14 is the flow of commit c2f11c1 on 8 threads; its stages have the same
+inputs as those of commit 8d6e59e, where the ECO last changed. Its
+sign-off figures come from the `--record` runs in `runs/signoff.csv`
+(`bushlark_eco1` for release 1.3; `bushlark`, which gave run 13's figures
+again, for release 1.2), and its own-check figures from the own checks of
+the same `make signoff`. Run 13 is release 1.2's build, commit 7009654.
 
-| target | specification | measured | commit, run | status |
+| target | specification | release 1.3, run 14 | release 1.2, run 13 | status (1.3) |
 | --- | --- | --- | --- | --- |
-| throughput, core cycles a macroblock | at most 2,700 | 2,562 (inside a row, at full port rate) | 7009654, run 13 sign-off, bench `workload` | met on RTL |
-| record latency after its last reference word | at most 10,800 cycles | 3,046 | 7009654, run 13 sign-off, bench `workload` | met on RTL |
-| testbench on the RTL | all pass | all pass | run 13 sign-off, `bench` | met |
-| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, control mutants 95%) | run 13 sign-off, `mutants`, `coverage` | met |
-| gate simulation, equivalence, RTL match of the final netlist | pass | pass | run 13 sign-off | met |
-| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um; the netlist would need 2,487 um | run 13 sign-off, `goals`; floorplan check | met |
-| starting utilization | 52% | 52.13% | run 13, floorplan check | met |
-| pads | 49: 35 signal, 14 supply, sides per plan | 49 | run 13, floorplan check | met |
-| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 58,736 | run 13 sign-off, `goals` | met |
-| global route overflow | none | 0 | run 13 | met |
-| detailed route and antennas | no violation | 0 router violations; `antenna` passes | run 13 sign-off | met |
-| SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034; 14 only through a higher metal; all on their pin's net | run 13, `flow/diode_join.py` on the final database | open |
-| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | run 13, `checks/signal_layers.py`; sign-off `routing` | open (tool row) |
-| power grid | ring on TopMetal1 and TopMetal2, grid on Metal5 and both top metals | ring and straps on both top metals; Metal5 straps over the core and the SRAMs | 7009654, `flow/pdn.tcl`; run 13 sign-off `grid` | met |
-| setup, every mode and corner | WNS at least 0 | +0.108 ns | run 13 sign-off, `slack` | met |
-| hold, every mode and corner | WNS at least 0 | +0.0188 ns (fast corner) | run 13 sign-off, `slack` | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.660 ns, interface 1.457 ns, at slow | run 13, `checks/clock_report.py` | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | run 13, `checks/clock_report.py` | met |
-| clock-pin slew at typical | at most 150 ps | 92.0 ps | run 13 sign-off, `clocks` | met |
-| slew and capacitance | Liberty's limits, 300 fF | no pin over | run 13 sign-off, `electrical` | met |
-| hold buffers | under 8% of cell area | 298 buffers, 0.38% | run 13, `checks/hold_share.py` | met |
-| scan chains | eight, shift simulation passes | 55 passed, 0 failed on the final netlist | run 13, `checks/scan_shift.py` | met |
-| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | run 13, `checks/xprop_reset.py` | met |
-| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | run 13 sign-off, `ir` | met |
-| power at the workload | reported | 126.9 mW at typical | run 13 sign-off, `power` | reported |
-| LVS | clean | pass | run 13 sign-off, `lvs` | met |
-| DRC, metal density included | clean, no waiver | pass | run 13 sign-off, `drc` | met |
+| throughput, core cycles a macroblock | at most 2,700 | 2,562 | 2,562 | met on RTL |
+| record latency after its last reference word | at most 10,800 cycles | 3,046 | 3,046 | met on RTL |
+| picture interrupt | after byte 9 of the picture's last record moves, at the third or fourth `ifc_clk` edge | third edge in every bench run; every case of the interface section passes | at the build of the last record (releases 1.0 to 1.2) | met on RTL and gates |
+| testbench on the RTL and the final netlist | all pass | all pass (`bench`, `gatesim`) | all pass | met |
+| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, control mutants 95%) | pass (mutants 90%, control mutants 95%) | met |
+| equivalence, RTL match of the final netlist | pass | pass, with the resynthesized patched RTL | pass | met |
+| frozen check against release 1.2's database | ports, pins, pin order, outline, placement, clock tree kept | pass (the removed gate, the nine new flops and the new leaf buffer listed as the change) | not applicable | met |
+| size of the ECO, its own goals | cells added at most 45, removed at most 1, moved 0, nets rerouted at most 100 | 38 added, 1 removed, 0 moved; 120 nets rerouted | not applicable | open (nets rerouted) |
+| die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um | 2,487 um | met |
+| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 57,304 | 637,731 um2, 58,736 | met |
+| detailed route and antennas | no violation | 0 router violations; `antenna` passes | the same | met |
+| SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034 | 1,020 of 1,034 | open |
+| signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | the same | open (tool row) |
+| setup, every mode and corner | WNS at least 0 | +0.108 ns | +0.108 ns | met |
+| hold, every mode and corner | WNS at least 0 | +0.0189 ns (fast corner) | +0.0188 ns (fast corner) | met |
+| clock insertion from each pad | at most 3.5 ns | core 2.663 ns, interface 1.532 ns, at slow | core 2.660 ns, interface 1.457 ns, at slow | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.405 ns slow (the new leaf buffer's two flops are the latest) | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | met |
+| clock-pin slew at typical | at most 150 ps | 102.7 ps | 92.0 ps | met |
+| slew and capacitance | Liberty's limits, 300 fF | no pin over | no pin over | met |
+| hold buffers | under 8% of cell area | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | 298 buffers, 0.38% | met |
+| scan chains | eight, shift simulation passes | 55 passed, 0 failed; chains 0, 3, 6 and 7 longer by 2, 1, 4 and 2 flops | 55 passed, 0 failed | met |
+| no unknown control output after reset (four-state) | none | 16 passed, 0 failed | 16 passed, 0 failed | met |
+| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | 0.95% (11.4 mV) | met |
+| power at the workload | reported | 127.0 mW at typical | 126.9 mW at typical | reported |
+| LVS | clean | pass | pass | met |
+| DRC, metal density included | clean, no waiver | pass | pass | met |
+
+The floorplan check (die, utilization, pads, SRAM order, channels, pin
+edges, keep-outs, result-side registers, scan flops, routing layers) runs
+on each configuration's final database: 40 passed, 0 failed on each. On the ECO's database it could first not run, since it looked for the die report beside the database; it passed after the fix of commit 569b597, run by hand on run 14's database.
 
 ## Open items
 
@@ -78,9 +87,27 @@ own-check figures from the own checks of the same `make signoff`.
   repairs the rerouted ones, the ECO's reroute moves others, and at the
   final stage no Metal2 path to the remaining 14 keeps the spacing to the
   other nets' wires.
-- `top_layer` is a `tool:` row: the item counts the ports on their bond
-  pads.
-- Surviving mutants. Run 13's sign-off runs list the same four as run 10:
+- `top_layer` is a `tool:` row in both configurations: the item counts the
+  ports on their bond pads. Tried again with `signoff` 1.6d in run 14, with
+  the same count.
+- ECO 1's goal on rerouted nets: 120 against at most 100. The goal was set
+  before the run from the nets whose pins change (73 by the script's own
+  count). The other 47 keep their pins; the detailed router moved their
+  wires while it cleared its own violations around the new wires. The
+  script does not hold unchanged nets' wires during that repair.
+- Weak points of the ECO's testbench, all cases passing: `irq` always rose
+  at the third `ifc_clk` edge, so the fourth, which the bound allows, is
+  never seen; no packet is placed exactly at the edges of the in-time and
+  late windows or inside the free-order window; the bench takes a clear or
+  configuration packet with every earlier packet read as read two cycles
+  after its last word, which the specification states only for a header;
+  both resets together and a reset during a configuration packet are not
+  run. The mutant draw of the ECO's `mutants` check holds no mutant in the
+  new logic. Hand-made mutants of the new logic, outside sign-off, were
+  caught where they change the ports (three of five; the other two change
+  nothing visible there).
+- Surviving mutants. Run 13's sign-off runs, and both configurations' runs
+  in run 14, list the same four as run 10:
   6, 15, 17 and 97. Numbers 6, 17 and 97 cannot change an output, by the
   RTL: the parser's slot lookup term is implied by the other term, the
   `u_cur1` read register reloads the value it holds while the SRAM is idle,
@@ -89,6 +116,31 @@ own-check figures from the own checks of the same `make signoff`.
   the twelve bench runs. Number 15 changes only when `pix_ready` rises,
   which the interface specification leaves free, so no test can hold it
   without a new rule there.
+
+## Release 1.3
+
+Release 1.3 is the commit that adds run 14's records to this file, named
+in the run table (`runs/README.rst`); releases are named by commit, since
+the repository holds no tags. It is built from commit c2f11c1 (run 14).
+Against release 1.2, the picture interrupt waits until byte 9 of the
+picture's last record has been accepted on the result port (the interface
+specification, section "Picture interrupt from release 1.3"), made as
+ECO 1 on release 1.2's routed database: 38 cells added and 1 removed, with
+no base cell moved. The base configuration `bushlark` gives run 13's
+figures again on the rebuilt base. The recorded runs of both
+configurations (`--record`) and one `signoff run --release` on each give:
+
+| configuration | `--record` | `--release` |
+| --- | --- | --- |
+| `bushlark` (release 1.2's database) | `SIGNOFF OPEN`, 28 passed; open: `routing` | `SIGNOFF FAIL`, 29 passed; failed: `routing` |
+| `bushlark_eco1` (release 1.3) | `SIGNOFF FAIL`, 28 passed; failed: `goals`; open: `routing` | `SIGNOFF FAIL`, 29 passed; failed: `routing`, `goals` |
+
+The ECO's `--record` run failed on `goals` because the missed goal on
+rerouted nets was not yet in `signoff/pending`; the whole run after the row
+was added gives `SIGNOFF OPEN`, 29 passed; open: `routing`, `goals`. A release allows no open item, so the
+`--release` runs fail on the open rows. The hand-off views come from
+`make eco-handoff` on the ECO's database; `runs/padlist.txt` and
+`runs/clock_report.txt` are copies of two of them.
 
 ## Release 1.2
 
@@ -146,7 +198,9 @@ together with OpenROAD-flow-scripts, OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
 
 - Test command (CI): `make ci`. It runs the testbench and mutants through
-  `signoff`, the model's self-check, a regeneration of the test cases, and the
+  `signoff`, the model's self-check, a regeneration of the test cases, the
+  ECO's configuration check and testbench (on the patched RTL and on
+  release 1.2's), and the
   flow from synthesis to detailed placement with the floorplan check and an
   early sign-off run on the placed database.
 - `make bench` runs only the testbench.
@@ -159,8 +213,21 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   report, and lists each with its size (run 7: four minutes).
   `make handoff-record RUN="run N"` copies the pad list and the clock
   report into `runs/`.
-- `make signoff` rebuilds everything to GDS and the views, and runs `signoff`
-  and the own checks below. It took 109 minutes on 8 threads from an empty build folder in run 12, so it is not part of CI.
+- `make eco-src` writes the patched copy of the RTL and testbench for ECO 1
+  into `build/eco1/src/` from the patches in `eco/`; `make eco-bench` and
+  `make eco-function` run its testbench, mutants and coverage through
+  `signoff` with `signoff/bushlark_eco1.toml`, and
+  `make eco-bench-old-rtl` runs that testbench on release 1.2's RTL, where
+  it must fail (CI runs it).
+- `make eco` builds the base to GDS, resynthesizes the patched RTL and runs
+  the ECO script `eco/eco1.tcl` on the base's final database, then the
+  final stage and the GDS, all in `build/eco1/`; `make eco-handoff` writes
+  the ECO's hand-off set into `build/eco1/handoff/`.
+- `make signoff` rebuilds the base and the ECO to GDS and their views, and
+  runs `signoff` and the own checks below on both databases. From an empty
+  build folder on 8 threads, the base took 143 minutes to its views in
+  run 14, and the ECO, its GDS, views and both sign-offs with their own
+  checks about 100 more, so it is not part of CI.
 
 ## Own checks
 
