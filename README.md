@@ -119,9 +119,10 @@ on each configuration's final database: 40 passed, 0 failed on each. On the ECO'
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds run 14's records to this file, named
-in the run table (`runs/README.rst`); releases are named by commit, since
-the repository holds no tags. It is built from commit c2f11c1 (run 14).
+Release 1.3 is commit c5bff66; releases are named by commit, since the
+repository holds no tags. It is built from commit c2f11c1 (run 14); the
+release commit adds the run's records, pictures, pending list and
+documents, and the floorplan check's fix of 569b597, which no stage reads.
 Against release 1.2, the picture interrupt waits until byte 9 of the
 picture's last record has been accepted on the result port (the interface
 specification, section "Picture interrupt from release 1.3"), made as
