@@ -26,7 +26,9 @@ wires passes), the same as the base's. The other is the ECO's own goal on
 rerouted nets: 120 nets were rerouted against a goal of 100, set before
 the run from the 73 nets whose pins change. Of the own checks,
 only the SRAM diode joins fail, as in the base: 14 of the 1,034 SRAM antenna
-diodes join their pin only above Metal2. The table gives the measured
+diodes join their pin only above Metal2. The floorplan check could not run
+on the ECO's database in `make signoff`, and passed after a fix, run by
+hand (run record). The table gives the measured
 figures of release 1.3 beside those of release 1.2, with the run of each.
 `signoff/pending` lists every known miss of both configurations.
 
