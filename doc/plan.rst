@@ -697,8 +697,18 @@ the result port registers, ``u_sent_sync`` beside ``irq_level`` (a core flop
 in the north-east corner), and ``picture_sent_seen`` beside
 ``cause_picture``. No base cell moves. The routed database has filler cells
 in every free site, so the fillers are taken out where a new cell goes and
-put back around it. The touched nets are routed incrementally, antennas are
-checked and repaired, timing is repaired on extracted parasitics only where
-the new paths miss, and the GDS is written again with fill and seal ring.
+put back around it. The base's signal wires run on Metal2 and above over
+those free sites, and a new cell whose pins lie under another net's Metal2
+can only be reached by moving that net. Each new cell therefore takes the
+free site, within eight rows and 40 um of its place, whose pins have the
+fewest Metal2 shapes of unchanged nets over them, and of those the nearest;
+a cell with no free site in reach is left to the legaliser. The touched nets
+are routed incrementally and antennas are checked. A gate over the antenna
+ratio does not start a second routing round on the routed database, which
+would route its net again and move its neighbours: the pass stops, and the
+ECO starts again from the base's database with a diode beside that gate
+before routing (at most three passes; the last repairs in place if it
+must). Timing is repaired on extracted parasitics only where the new paths
+miss, and the GDS is written again with fill and seal ring.
 The clock report, scan shift and the other own checks are run again on the
 ECO's database.

@@ -21,18 +21,35 @@ eco-route: $(FLOW_DIR)/16_final.odb
 eco-gds: $(FLOW_DIR)/stamps/eco_gds.done $(FLOW_DIR)/reports/eco_layout.png
 
 # Patch the base's final database
-# The stamp holds the RTL patch too, since the edit script follows it.
+# The stamp holds the RTL patch too, since the edit script follows it. A pass
+# that leaves a gate over the antenna ratio exits with 3 and lists the gate's
+# pin; the next pass starts from the base again with a diode beside each pin
+# listed. The third pass repairs antennas in place if it must.
+ECO_PASSES := 3
 $(FLOW_DIR)/stamps/15_eco1.sha: FORCE $(FLOW_DIR)/1_synth.odb $(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS)
-	@$(STAMP) $@ eco/eco1.tcl eco/rtl.patch $(BASE_DIR)/14_final.odb $(COMMON_INPUTS) \
+	@$(STAMP) $@ eco/eco1.tcl eco/clear_sites.tcl eco/rtl.patch $(BASE_DIR)/14_final.odb $(COMMON_INPUTS) \
 		$(SRAM_SLOW_LIBS) $(SRAM_FAST_LIBS) flow/extract.tcl flow/legalise.tcl
 
 $(FLOW_DIR)/15_eco1.odb: $(FLOW_DIR)/stamps/15_eco1.sha
 	@echo "eco: stage 15_eco1"
 	@mkdir -p $(FLOW_DIR)/logs $(FLOW_DIR)/reports
-	/usr/bin/time -f "eco: 15_eco1 took %e s" \
-		env STAGE_INPUT=$(BASE_DIR)/14_final.odb STAGE_OUTPUT=$@.partial \
-		$(OPENROAD_RUN) eco/eco1.tcl > $(FLOW_DIR)/logs/15_eco1.log 2>&1 \
-		|| { tail -n 30 $(FLOW_DIR)/logs/15_eco1.log; exit 1; }
+	@rm -f $(FLOW_DIR)/antenna_pins.txt $(FLOW_DIR)/antenna_pins.next $(FLOW_DIR)/logs/15_eco1_pass*.log
+	@for pass in $$(seq 1 $(ECO_PASSES)); do \
+		next=; [ $$pass -lt $(ECO_PASSES) ] && next=ECO_ANTENNA_NEXT=$(FLOW_DIR)/antenna_pins.next; \
+		echo "eco: 15_eco1 pass $$pass"; \
+		/usr/bin/time -f "eco: 15_eco1 pass $$pass took %e s" \
+			env STAGE_INPUT=$(BASE_DIR)/14_final.odb STAGE_OUTPUT=$@.partial \
+			ECO_ANTENNA_PINS=$(FLOW_DIR)/antenna_pins.txt $$next \
+			$(OPENROAD_RUN) eco/eco1.tcl > $(FLOW_DIR)/logs/15_eco1_pass$$pass.log 2>&1; \
+		status=$$?; \
+		cp $(FLOW_DIR)/logs/15_eco1_pass$$pass.log $(FLOW_DIR)/logs/15_eco1.log; \
+		if [ $$status -eq 0 ]; then break; fi; \
+		if [ $$status -ne 3 ] || [ ! -f $(FLOW_DIR)/antenna_pins.next ]; then \
+			tail -n 30 $(FLOW_DIR)/logs/15_eco1.log; exit 1; \
+		fi; \
+		grep -h '^eco: .*antenna' $(FLOW_DIR)/logs/15_eco1.log; \
+		mv $(FLOW_DIR)/antenna_pins.next $(FLOW_DIR)/antenna_pins.txt; \
+	done
 	@grep -h '^[a-z_0-9]*: ' $(FLOW_DIR)/logs/15_eco1.log || true
 	mv $@.partial $@
 

@@ -3,6 +3,7 @@
 source flow/common.tcl
 source flow/extract.tcl
 source flow/legalise.tcl
+source eco/clear_sites.tcl
 read_stage_input
 set ::clock_tree_built 1
 read_stage_constraints
@@ -457,10 +458,75 @@ connect $cause_set B $edge_net
 connect $cause_set Y $cause_next
 clock_from_leaf [list $seen] clknet_leaf_*_core_clk_p2c_regs
 stitch_before $seen $cause_flop
+
 puts "eco: [llength $added] cells added, [llength $removed] removed ([join $removed {, }])"
 
 # Place the new cells in free sites beside their targets
+# First on sites clear of other nets' Metal2 (eco/clear_sites.tcl), then the
+# legaliser for any cell that found none, with the other new cells LOCKED.
+proc changed_nets {block before} {
+    set changed [dict create]
+    dict for {name pins} [net_pins $block] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+proc report_sites {lines} {
+    foreach line $lines {
+        lassign $line name blocked distance
+        if {$blocked eq "none"} {
+            puts "eco: no clear site within reach of $name, left to the legaliser"
+        } else {
+            puts "eco: site for $name has $blocked Metal2 shapes of other nets over its pins, [format %.2f $distance] um from its first place"
+        }
+    }
+}
+set new_cells [lmap name $added {find_inst $name}]
+report_sites [place_clear $block $new_cells [changed_nets $block $pins_before]]
+
+# Antenna diodes that an earlier pass asked for
+# A pass whose routing leaves a gate over the antenna ratio lists the gate's
+# pin and stops (see the end of routing), and the next pass starts again from
+# the base's database with a diode beside each pin listed. A second routing
+# round on the routed database would route those nets again and move the
+# wires of their unchanged neighbours.
+set diode_pins {}
+if {[info exists ::env(ECO_ANTENNA_PINS)] && [file exists $::env(ECO_ANTENNA_PINS)]} {
+    set pins_in [open $::env(ECO_ANTENNA_PINS)]
+    foreach line [split [string trim [read $pins_in]] "\n"] {
+        if {$line ne ""} {
+            lappend diode_pins $line
+        }
+    }
+    close $pins_in
+}
+set diode_index 0
+set diodes {}
+foreach entry $diode_pins {
+    lassign $entry net_name pin_name
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+        error "eco: no net $net_name for an antenna diode"
+    }
+    set gate [find_inst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    lassign [location_um $gate] x y
+    set diode [add_cell sg13g2_antennanp eco1_antenna_$diode_index [expr {$x + 2}] $y]
+    connect $diode A $net
+    lappend diodes $diode
+    puts "eco: antenna diode eco1_antenna_$diode_index on $net_name beside $pin_name"
+    incr diode_index
+}
+if {$diode_index > 0} {
+    report_sites [place_clear $block $diodes [changed_nets $block $pins_before]]
+    set new_cells [concat $new_cells $diodes]
+}
+
 set moved_cells [legalise_changed $block $masters]
+foreach inst $new_cells {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 foreach name $added {
     set inst [find_inst $name]
@@ -496,10 +562,43 @@ global_connect
 detailed_route -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -output_drc $::env(FLOW_DIR)/reports/${stage}_drc.rpt -verbose 1
 
-# Repair antennas on the new wires
+# Antennas on the new wires
+# While a further pass may run, a gate over the ratio ends this one: its pin
+# joins the list for the next pass, which starts from the base again. The
+# last pass repairs in place instead.
 set rounds 0
-set antennas [check_antennas]
+set antenna_report $::env(FLOW_DIR)/reports/${stage}_antenna.rpt
+set antennas [check_antennas -verbose -report_file $antenna_report]
 puts "eco: $antennas nets over the antenna ratio after routing"
+if {$antennas > 0 && [info exists ::env(ECO_ANTENNA_NEXT)]} {
+    set report_in [open $antenna_report]
+    set net_name ""
+    set pin_name ""
+    set next_pins $diode_pins
+    set found 0
+    foreach line [split [read $report_in] "\n"] {
+        if {[regexp {^\s*Net:\s*(\S+)} $line -> net_name]} {
+            set pin_name ""
+        } elseif {[regexp {^\s*Pin:\s*(\S+)} $line -> pin_name]} {
+        } elseif {[string match *VIOLATED* $line] && $pin_name ne ""} {
+            set entry [list $net_name $pin_name]
+            if {[lsearch -exact $next_pins $entry] < 0 || [lsearch -exact $diode_pins $entry] >= 0} {
+                lappend next_pins $entry
+                incr found
+            }
+            set pin_name ""
+        }
+    }
+    close $report_in
+    if {$found == 0} {
+        error "eco: $antennas nets over the antenna ratio, but no violated pin in $antenna_report"
+    }
+    set pins_out [open $::env(ECO_ANTENNA_NEXT) w]
+    puts $pins_out [join $next_pins "\n"]
+    close $pins_out
+    puts "eco: $found gate pins over the antenna ratio; the next pass starts again with a diode beside each"
+    exit 3
+}
 while {$antennas > 0 && $rounds < 3} {
     incr rounds
     remove_fillers
@@ -612,5 +711,6 @@ close $crossing_report
 report_checks -corner slow -path_delay max -through [get_pins {u_core.u_sent_sync.meta$_DFF_PN0_/D}] \
     -format full_clock_expanded >> $::env(FLOW_DIR)/reports/${stage}_crossings.rpt
 report_stage_figures $stage [dict create cells_added [llength $added] cells_removed [llength $removed] \
-    nets_rerouted [llength $rerouted] router_violations $violations antenna_nets $antennas antenna_rounds $rounds]
+    nets_rerouted [llength $rerouted] router_violations $violations antenna_nets $antennas antenna_rounds $rounds \
+    antenna_diodes_before_routing $diode_index]
 write_stage_output
