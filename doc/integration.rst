@@ -216,7 +216,7 @@ they drive, not in the logic between them:
 
 Internal power is 100.0 mW of the total, switching power 26.9 mW and
 leakage 0.02 mW. These figures come from the power check of
-run 14's recorded sign-off run of release 1.3. Release 1.2 drew 126.9 mW,
+run 15's recorded sign-off run of release 1.3. Release 1.2 drew 126.9 mW,
 with the same split to within 0.05 mW a group. They leave out glitch
 power, since the activity comes from a simulation without cell delays.
 
@@ -343,23 +343,22 @@ missing or empty.
 Sign-off status
 ---------------
 
-The chip is not signed off. Every figure in this section comes from run 14,
+The chip is not signed off. Every figure in this section comes from run 15,
 release 1.3: release 1.2's database rebuilt from an empty build folder, with
 ECO 1 on it, taken to GDS, the hand-off views, the whole sign-off run and the
-own checks. The verdict of its recorded sign-off run is ``SIGNOFF FAIL``
-only because a goal of the ECO's own, on the number of rerouted nets, was
-missed before it was listed as open (120 nets against 100); with it listed,
-the verdict is ``SIGNOFF OPEN``. Setup and hold in both modes at all three
-corners, clock-pin slew, slew and capacitance, DRC, LVS, equivalence, the
-frozen check against release 1.2, gate simulation, clock-domain crossings,
-the power grid, antennas and IR drop pass.
+own checks. The verdict of its sign-off run is ``SIGNOFF OPEN``: the one
+open item, the same as release 1.2's, is a fault of the check that counts
+the ports on their bond pads as signal wires above Metal5. Setup and hold in
+both modes at all three corners, clock-pin slew, slew and capacitance, DRC,
+LVS, equivalence, the frozen check against release 1.2, gate simulation,
+clock-domain crossings, the power grid, antennas and IR drop pass.
 
 .. list-table::
    :header-rows: 1
 
    * - figure
      - limit
-     - run 14
+     - run 15
    * - power at the testbench's workload, typical corner
      - reported
      - 127.0 mW
@@ -368,16 +367,16 @@ the power grid, antennas and IR drop pass.
      - 0.95% (11.4 mV)
    * - setup, every mode and corner
      - 0 ns
-     - +0.108 ns
+     - +0.106 ns
    * - hold, every mode and corner
      - 0 ns
-     - +0.0189 ns (fast corner)
+     - +0.0188 ns (fast corner)
    * - core clock insertion, slow corner
      - 3.5 ns
-     - 2.663 ns (interface 1.532 ns)
+     - 2.663 ns (interface 1.535 ns)
    * - core clock skew, flops and SRAM clock pins
      - 0.6 ns
-     - 0.567 ns slow, 0.379 ns typical, 0.270 ns fast (interface 0.405 ns slow)
+     - 0.567 ns slow, 0.379 ns typical, 0.270 ns fast (interface 0.408 ns slow)
    * - slew and capacitance, slow corner
      - Liberty's limits, 300 fF
      - no pin over
@@ -398,5 +397,5 @@ The clock figures come from the clock report of ``checks/clock_report.py``,
 at maximum RC for the slow corner and minimum RC for the fast one. The open
 items lie inside the chip, not at the ports, and the port timing above was
 met in both modes. The hand-off views of ``make eco-handoff`` were built
-from run 14's final database of ECO 1; ``runs/padlist.txt`` and
+from run 15's final database of ECO 1; ``runs/padlist.txt`` and
 ``runs/clock_report.txt`` are copies of its pad list and clock report.

@@ -190,3 +190,13 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,278,140
      - :doc:`run14_release`
+   * - 15
+     - 440e860 for the base, 77b4987 for the ECO (stages as in 656ddb6); clean checkout, empty build folder
+     - base to GDS and views (equal to run 13's database), ECO 1 on it with clear sites and antenna diodes before routing (two passes), ``make signoff`` of both configurations with own checks; then ``--record`` and ``--release`` on each and ``make eco-handoff``
+     - +0.106 (sign-off, ECO)
+     - 0
+     - +0.0188 (sign-off, fast, ECO)
+     - not reported (incremental global route)
+     - router 0, antenna 0; decks pass
+     - 1,278,112
+     - :doc:`run15_release`

@@ -9,39 +9,36 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die of release 1.3 with seal ring and fill (run 14): SRAM column near the west edge, logic east of it, pad ring](runs/layout_eco1.png)
+![Routed die of release 1.3 with seal ring and fill (run 15): SRAM column near the west edge, logic east of it, pad ring](runs/layout_eco1.png)
 
-The design is not signed off. Release 1.3 is the latest build (run 14,
-`runs/run14_release.rst`): release 1.2's database, rebuilt from an empty
+The design is not signed off. Release 1.3 is the latest build (run 15,
+`runs/run15_release.rst`): release 1.2's database, rebuilt from an empty
 build folder, with ECO 1 on it, after which the picture interrupt waits
 until the last record of the picture has left the result port. Its sign-off
-configuration `bushlark_eco1` gives `SIGNOFF OPEN` with 29
-passed (the whole run after the ECO's missed goal was listed as open):
-setup and hold in both modes at all three corners, clocks, slew and
-capacitance, DRC, LVS, equivalence with the resynthesized RTL, the frozen
-check against release 1.2's database, gate simulation, crossings, antennas,
-IR drop and power pass. Two items are open. One is `top_layer`, which counts
-the ports on their bond pads (a `tool:` row; the own check of the routed
-wires passes), the same as the base's. The other is the ECO's own goal on
-rerouted nets: 120 nets were rerouted against a goal of 100, set before
-the run from the 73 nets whose pins change. Of the own checks,
-only the SRAM diode joins fail, as in the base: 14 of the 1,034 SRAM antenna
-diodes join their pin only above Metal2. The floorplan check could not run
-on the ECO's database in `make signoff`, and passed after a fix, run by
-hand (run record). The table gives the measured
-figures of release 1.3 beside those of release 1.2, with the run of each.
-`signoff/pending` lists every known miss of both configurations.
+configuration `bushlark_eco1` gives `SIGNOFF OPEN` with 30 passed in
+`make signoff` (29 in its `--record` run, which does not judge `record`):
+setup and hold in both modes at all three corners, clocks,
+slew and capacitance, DRC, LVS, equivalence with the resynthesized RTL, the
+frozen check against release 1.2's database, the ECO's own goals (83 nets
+rerouted against at most 100), gate simulation, crossings, antennas, IR drop
+and power pass. One item is open, the same as the base's: `top_layer`, which
+counts the ports on their bond pads (a `tool:` row; the own check of the
+routed wires passes). Of the own checks, only the SRAM diode joins fail, as
+in the base: 14 of the 1,034 SRAM antenna diodes join their pin only above
+Metal2. The table gives the measured figures of release 1.3
+beside those of release 1.2, with the run of each. `signoff/pending` lists
+every known miss of both configurations.
 
 ## Targets and results
 
-Run 14 is the flow of commit c2f11c1 on 8 threads; its stages have the same
-inputs as those of commit 8d6e59e, where the ECO last changed. Its
+Run 15 is the flow of commit 77b4987 on 8 threads; its stages have the same
+inputs as those of commit 656ddb6, where the ECO last changed. Its
 sign-off figures come from the `--record` runs in `runs/signoff.csv`
 (`bushlark_eco1` for release 1.3; `bushlark`, which gave run 13's figures
 again, for release 1.2), and its own-check figures from the own checks of
 the same `make signoff`. Run 13 is release 1.2's build, commit 7009654.
 
-| target | specification | release 1.3, run 14 | release 1.2, run 13 | status (1.3) |
+| target | specification | release 1.3, run 15 | release 1.2, run 13 | status (1.3) |
 | --- | --- | --- | --- | --- |
 | throughput, core cycles a macroblock | at most 2,700 | 2,562 | 2,562 | met on RTL |
 | record latency after its last reference word | at most 10,800 cycles | 3,046 | 3,046 | met on RTL |
@@ -50,17 +47,17 @@ the same `make signoff`. Run 13 is release 1.2's build, commit 7009654.
 | mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, control mutants 95%) | pass (mutants 90%, control mutants 95%) | met |
 | equivalence, RTL match of the final netlist | pass | pass, with the resynthesized patched RTL | pass | met |
 | frozen check against release 1.2's database | ports, pins, pin order, outline, placement, clock tree kept | pass (the removed gate, the nine new flops and the new leaf buffer listed as the change) | not applicable | met |
-| size of the ECO, its own goals | cells added at most 45, removed at most 1, moved 0, nets rerouted at most 100 | 38 added, 1 removed, 0 moved; 120 nets rerouted | not applicable | open (nets rerouted) |
+| size of the ECO, its own goals | cells added at most 45, removed at most 1, moved 0, nets rerouted at most 100 | 38 added (and 2 antenna diodes), 1 removed, 0 moved; 83 nets rerouted (run 14: 120) | not applicable | met |
 | die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um | 2,487 um | met |
 | SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 57,304 | 637,731 um2, 58,736 | met |
 | detailed route and antennas | no violation | 0 router violations; `antenna` passes | the same | met |
 | SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034 | 1,020 of 1,034 | open |
 | signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | the same | open (tool row) |
-| setup, every mode and corner | WNS at least 0 | +0.108 ns | +0.108 ns | met |
-| hold, every mode and corner | WNS at least 0 | +0.0189 ns (fast corner) | +0.0188 ns (fast corner) | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.663 ns, interface 1.532 ns, at slow | core 2.660 ns, interface 1.457 ns, at slow | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.405 ns slow (the new leaf buffer's two flops are the latest) | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | met |
-| clock-pin slew at typical | at most 150 ps | 102.7 ps | 92.0 ps | met |
+| setup, every mode and corner | WNS at least 0 | +0.106 ns | +0.108 ns | met |
+| hold, every mode and corner | WNS at least 0 | +0.0188 ns (fast corner) | +0.0188 ns (fast corner) | met |
+| clock insertion from each pad | at most 3.5 ns | core 2.663 ns, interface 1.535 ns, at slow | core 2.660 ns, interface 1.457 ns, at slow | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.408 ns slow (0.405 ns in run 14, where the new leaf buffer's two flops were the latest) | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | met |
+| clock-pin slew at typical | at most 150 ps | 104.9 ps | 92.0 ps | met |
 | slew and capacitance | Liberty's limits, 300 fF | no pin over | no pin over | met |
 | hold buffers | under 8% of cell area | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | 298 buffers, 0.38% | met |
 | scan chains | eight, shift simulation passes | 55 passed, 0 failed; chains 0, 3, 6 and 7 longer by 2, 1, 4 and 2 flops | 55 passed, 0 failed | met |
@@ -72,7 +69,8 @@ the same `make signoff`. Run 13 is release 1.2's build, commit 7009654.
 
 The floorplan check (die, utilization, pads, SRAM order, channels, pin
 edges, keep-outs, result-side registers, scan flops, routing layers) runs
-on each configuration's final database: 40 passed, 0 failed on each. On the ECO's database it could first not run, since it looked for the die report beside the database; it passed after the fix of commit 569b597, run by hand on run 14's database.
+on each configuration's final database in `make signoff`: 40 passed, 0
+failed on each in run 15.
 
 ## Open items
 
@@ -90,13 +88,14 @@ on each configuration's final database: 40 passed, 0 failed on each. On the ECO'
   final stage no Metal2 path to the remaining 14 keeps the spacing to the
   other nets' wires.
 - `top_layer` is a `tool:` row in both configurations: the item counts the
-  ports on their bond pads. Tried again with `signoff` 1.6d in run 14, with
+  ports on their bond pads. Tried again with `signoff` 1.6d in run 15, with
   the same count.
-- ECO 1's goal on rerouted nets: 120 against at most 100. The goal was set
-  before the run from the nets whose pins change (73 by the script's own
-  count). The other 47 keep their pins; the detailed router moved their
-  wires while it cleared its own violations around the new wires. The
-  script does not hold unchanged nets' wires during that repair.
+- ECO 1 still moves the wires of 15 nets whose pins it does not change (83
+  rerouted in all, against its goal of at most 100; 120 in run 14). Seven
+  lie within 10 um of a new cell and three within 50 um, where the router's
+  repair passes rip up every net at a violation; five changed a few
+  segments 370 to 1,075 um from any new cell. Neither a `FIXED` wire type
+  nor `dont_touch` keeps the detailed router off a net (run 15's trials).
 - Weak points of the ECO's testbench, all cases passing: `irq` always rose
   at the third `ifc_clk` edge, so the fourth, which the bound allows, is
   never seen; no packet is placed exactly at the edges of the in-time and
@@ -109,7 +108,7 @@ on each configuration's final database: 40 passed, 0 failed on each. On the ECO'
   caught where they change the ports (three of five; the other two change
   nothing visible there).
 - Surviving mutants. Run 13's sign-off runs, and both configurations' runs
-  in run 14, list the same four as run 10:
+  in runs 14 and 15, list the same four as run 10:
   6, 15, 17 and 97. Numbers 6, 17 and 97 cannot change an output, by the
   RTL: the parser's slot lookup term is implied by the other term, the
   `u_cur1` read register reloads the value it holds while the SRAM is idle,
@@ -121,29 +120,36 @@ on each configuration's final database: 40 passed, 0 failed on each. On the ECO'
 
 ## Release 1.3
 
-Release 1.3 is commit c5bff66; releases are named by commit, since the
-repository holds no tags. It is built from commit c2f11c1 (run 14); the
-release commit adds the run's records, pictures, pending list and
-documents, and the floorplan check's fix of 569b597, which no stage reads.
-Against release 1.2, the picture interrupt waits until byte 9 of the
-picture's last record has been accepted on the result port (the interface
-specification, section "Picture interrupt from release 1.3"), made as
-ECO 1 on release 1.2's routed database: 38 cells added and 1 removed, with
-no base cell moved. The base configuration `bushlark` gives run 13's
-figures again on the rebuilt base. The recorded runs of both
-configurations (`--record`) and one `signoff run --release` on each give:
+Release 1.3 is the commit that adds run 15's records, named below once it is made; releases are named by commit, since the
+repository holds no tags. It is built from commit 77b4987 (run 15); the
+release commit adds the run's records, pictures and documents. Against
+release 1.2, the picture interrupt waits until byte 9 of the picture's last
+record has been accepted on the result port (the interface specification,
+section "Picture interrupt from release 1.3"), made as ECO 1 on release
+1.2's routed database: 38 cells and 2 antenna diodes added and 1 removed,
+with no base cell moved and 83 nets rerouted. The base configuration
+`bushlark` gives run 13's figures again on the rebuilt base. The recorded
+runs of both configurations (`--record`) and one `signoff run --release`
+on each give:
 
 | configuration | `--record` | `--release` |
 | --- | --- | --- |
 | `bushlark` (release 1.2's database) | `SIGNOFF OPEN`, 28 passed; open: `routing` | `SIGNOFF FAIL`, 29 passed; failed: `routing` |
-| `bushlark_eco1` (release 1.3) | `SIGNOFF FAIL`, 28 passed; failed: `goals`; open: `routing` | `SIGNOFF FAIL`, 29 passed; failed: `routing`, `goals` |
+| `bushlark_eco1` (release 1.3) | `SIGNOFF OPEN`, 29 passed; open: `routing` | `SIGNOFF FAIL`, 30 passed; failed: `routing` |
 
-The ECO's `--record` run failed on `goals` because the missed goal on
-rerouted nets was not yet in `signoff/pending`; the whole run after the row
-was added gives `SIGNOFF OPEN`, 29 passed; open: `routing`, `goals`. A release allows no open item, so the
-`--release` runs fail on the open rows. The hand-off views come from
-`make eco-handoff` on the ECO's database; `runs/padlist.txt` and
-`runs/clock_report.txt` are copies of two of them.
+The ECO's first `--record` run failed `goals` only on the pending row of
+run 14's missed goal, which nothing failed under any more; the row was
+removed and the run made again (run record). A release allows no open item,
+so the `--release` runs fail on the `top_layer` `tool:` row. The hand-off
+views come from `make eco-handoff` on the ECO's database;
+`runs/padlist.txt` and `runs/clock_report.txt` are copies of two of them.
+
+Commit c5bff66 held the records of release 1.3's first build (run 14),
+whose ECO rerouted 120 nets against its own goal of at most 100, so that
+build did not meet the release's bar and is replaced by this one. Run 15's
+ECO puts each new cell on a site clear of other nets' Metal2 and adds the
+antenna diodes before routing, in a second pass from the base, instead of a
+repair round on the routed database (`runs/run15_release.rst`).
 
 ## Release 1.2
 
@@ -228,9 +234,10 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   the ECO's hand-off set into `build/eco1/handoff/`.
 - `make signoff` rebuilds the base and the ECO to GDS and their views, and
   runs `signoff` and the own checks below on both databases. From an empty
-  build folder on 8 threads, the base took 143 minutes to its views in
-  run 14, and the ECO, its GDS, views and both sign-offs with their own
-  checks about 100 more, so it is not part of CI.
+  build folder on 8 threads, the base took 124 minutes to its views in
+  run 15 (143 in run 14), and the ECO (two passes of `15_eco1`), its GDS,
+  views and both sign-offs with their own checks about 120 more, beside
+  other sign-off runs, so it is not part of CI.
 
 ## Own checks
 
