@@ -120,7 +120,7 @@ failed on each in run 15.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds run 15's records, named below once it is made; releases are named by commit, since the
+Release 1.3 is commit 7b7ca42; releases are named by commit, since the
 repository holds no tags. It is built from commit 77b4987 (run 15); the
 release commit adds the run's records, pictures and documents. Against
 release 1.2, the picture interrupt waits until byte 9 of the picture's last
