@@ -229,8 +229,11 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   `make eco-bench-old-rtl` runs that testbench on release 1.2's RTL, where
   it must fail (CI runs it).
 - `make eco` builds the base to GDS, resynthesizes the patched RTL and runs
-  the ECO script `eco/eco1.tcl` on the base's final database, then the
-  final stage and the GDS, all in `build/eco1/`; `make eco-handoff` writes
+  the ECO script `eco/eco1.tcl` on the base's final database (new cells on
+  sites clear of other nets' Metal2 by `eco/clear_sites.tcl`; a second pass
+  from the base, with antenna diodes in place, if the first route leaves a
+  gate over the antenna ratio), then the final stage and the GDS, all in
+  `build/eco1/`; `make eco-handoff` writes
   the ECO's hand-off set into `build/eco1/handoff/`.
 - `make signoff` rebuilds the base and the ECO to GDS and their views, and
   runs `signoff` and the own checks below on both databases. From an empty
