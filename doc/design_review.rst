@@ -148,13 +148,14 @@ changes that they brought have not been reviewed.
 ECO 1, picture interrupt after delivery
 ---------------------------------------
 
-The plan of ECO 1 (doc/plan.rst, section "ECO 1, picture interrupt after
-delivery") and the interface section "Picture interrupt from release 1.3"
-were reviewed once before any patch was written, against the requirements
-only, by working cases through them. Every finding below was taken into the
-plan or the interface section before the patches. The bench runs named are
-those of the ECO's testbench (``eco/tb.patch``), run on the patched copy by
-``make eco-bench`` and ``make eco-function``.
+The plan of ECO 1 (the plan's section then named "ECO 1, picture interrupt
+after delivery", now "Picture interrupt") and the interface section on the
+picture interrupt were reviewed once before any patch was written, against
+the requirements only, by working cases through them. Every finding below
+was taken into the plan or the interface section before the patches. The
+change was made as an ECO in release 1.3 and is part of the RTL from
+release 2.0. The bench runs named are those of the top-level testbench,
+which release 1.3 extended for the change.
 
 .. list-table::
    :header-rows: 1
@@ -197,8 +198,8 @@ those of the ECO's testbench (``eco/tb.patch``), run on the patched copy by
        functional constraints already bound every path between the two
        clocks to one core period (7.407 ns), so the new crossing needs no
        new line. The ECO's configuration has the crossing's entry.
-     - ``make eco-bench`` (12 runs); the ``crossings`` and ``slack``
-       checks of the ECO's sign-off run.
+     - ``make bench`` (12 runs); the ``crossings`` and ``slack``
+       checks of the sign-off run.
    * - E4
      - medium
      - The plan's count of the delay from byte 9 to ``irq`` did not carry

@@ -228,7 +228,7 @@ record of a picture has left the chip. The picture cause is set at the
 rising edge of ``ifc_clk`` at which byte 9 of the record of the picture's
 last macroblock is accepted, and ``irq`` rises at the third or fourth edge
 after it. The interface page gives the rule and its cases (section "Picture
-interrupt from release 1.3"). The error cause is unchanged.
+interrupt"). The error cause is unchanged.
 
 Your driver must keep reading records while it waits for the picture
 interrupt, because the interrupt waits for the last record to be read. A

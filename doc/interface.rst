@@ -279,26 +279,22 @@ their reset values on either reset.
 The interrupt causes are two sticky bits, ``picture`` and ``error``, cleared by
 reset and by the interrupt clear packet. ``irq`` is 1 while
 ``(picture and irq_en_picture) or (error and irq_en_error)`` holds, using the
-active enables. In releases 1.0 to 1.2 the picture cause is set when the
-record of a picture's last macroblock is built, which can be up to five
-records before it leaves. Release 1.3 sets it later, as the next section
-describes. A cause that is
-set and cleared by packets that arrive at once may leave ``irq`` high or low
-for the clear; the order is free.
+active enables. The picture cause is set once the host has the whole
+picture, as the next section describes. A cause that is set and cleared by
+packets that arrive at once may leave ``irq`` high or low for the clear; the
+order is free.
 
-Picture interrupt from release 1.3
-----------------------------------
+Picture interrupt
+-----------------
 
-Release 1.3 sets the picture cause only once the host has the whole picture.
-The cause is set by the rising edge of ``ifc_clk`` at which byte 9 of the
+The picture cause is set by the rising edge of ``ifc_clk`` at which byte 9 of the
 record of the picture's last macroblock ``(width-1, height-1)`` moves, that
 is, at which ``res_valid`` and ``res_ready`` are both 1 for that byte. It is
 never set earlier. With ``irq_en_picture`` at 1, ``irq`` rises at the third
 or the fourth rising edge of ``ifc_clk`` after that edge. When you take the
 picture interrupt, every record of the picture has therefore left the chip.
 The error cause, the enables and the interrupt clear packet work as the
-Registers section describes, and the picture cause rule given there applies
-to releases 1.0 to 1.2.
+Registers section describes.
 
 The chip marks the last record of a picture when it builds it, with the
 active set of that picture, so a later configuration does not change which

@@ -390,8 +390,10 @@ Decision to result FIFO and loaders
 ``rec_valid``, ``rec_data[79:0]`` (byte ``k`` in bits ``8k+7:8k``),
 ``rec_last_in_pic`` and ``rec_ready`` (FIFO not full). A record is built at
 ``rec_valid and rec_ready``. The loaders and the parser count built records
-to enforce the flow-control rules of the interface page, and the parser sets
-the picture cause on a built record with ``rec_last_in_pic``.
+to enforce the flow-control rules of the interface page. ``rec_last_in_pic``
+travels with the record through the result FIFO, and the picture cause is set
+when that record's byte 9 leaves the result port (section "Picture
+interrupt").
 
 Macroblock schedule
 -------------------
@@ -603,28 +605,23 @@ supply pins. Signals use Metal1 to Metal5.
 Static IR drop is at most 3% of the supply on each rail, fed from the supply
 pads. The chip is one flat level, so the whole 3% belongs to it.
 
-ECO 1, picture interrupt after delivery
----------------------------------------
+Picture interrupt
+-----------------
 
-Release 1.3 sets the picture cause when byte 9 of a picture's last record
-moves on the result port, as the interface specification's section "Picture
-interrupt from release 1.3" states. The change is made as an ECO on the
-routed release 1.2 database. The frozen RTL and flow stay as they are, and
-the RTL change is a patch in ``eco/`` that the build applies to a copy.
-
-The cause stays in the core domain, in the same ``cause_picture`` register
-of ``u_packet_parser``, so the interrupt clear packet and both enables act on
-it exactly as before. Only its set condition changes:
+The picture cause is set when byte 9 of a picture's last record moves on the
+result port, as the interface specification's section "Picture interrupt"
+states. The cause lies in the core domain, in the ``cause_picture`` register
+of ``u_packet_parser``, where the interrupt clear packet and both enables
+act on it. Its set condition comes from the interface domain:
 
 #. The record builder's ``rec_last_in_pic`` flag is written into the result
-   FIFO as bit 80 of each entry. The FIFO grows from 80 to 81 bits, and the
-   new bit crosses like the other 80, read behind the synchronized write
-   pointer.
+   FIFO as bit 80 of each entry, and crosses like the other 80 bits, read
+   behind the synchronized write pointer.
 #. ``u_result_port`` keeps a flag, ``picture_end``, that is 1 while its
    output register holds byte 9 of a record whose bit 80 is set.
 #. At the edge where that byte moves, ``u_result_port`` inverts its
    ``picture_sent`` register. The toggle crosses to the core domain through
-   a new ``sync_cell``, ``u_sent_sync``. A toggle and an edge detector give
+   a ``sync_cell``, ``u_sent_sync``. A toggle and an edge detector give
    exactly one set pulse for each picture, whatever the ratio of the two
    clocks. The toggles of back-to-back 1x1 pictures are at least ten
    ``ifc_clk`` cycles apart, so every one is sampled.
@@ -642,73 +639,5 @@ reaches ``u_irq_sync`` by 4T + d + d'. While d + d' stays under one core
 period, that is before the next ``ifc_clk`` edge (37.04 ns), which samples
 it, so ``irq`` rises at the third ``ifc_clk`` edge. Both paths are crossing
 paths that the functional constraints bound to 7.407 ns each, so the bound
-that the interface states allows a fourth edge. The layout keeps both wires
-short, and the run record gives the two delays.
+that the interface states allows a fourth edge.
 
-Cells
-~~~~~
-
-Resynthesis of the patched RTL gives these registers, which the ECO adds
-with the same names:
-
-.. list-table::
-   :header-rows: 1
-
-   * - register
-     - domain
-     - placed beside
-   * - ``u_core.u_res_fifo.storage[0..3][80]``
-     - ``core_clk``
-     - the other result FIFO entries
-   * - ``u_core.u_result_port.picture_end``
-     - ``ifc_clk``
-     - the result port registers in the north-east corner
-   * - ``u_core.u_result_port.picture_sent``
-     - ``ifc_clk``
-     - the result port registers
-   * - ``u_core.u_sent_sync.meta``, ``u_core.u_sent_sync.q``
-     - ``core_clk``
-     - ``picture_sent``, so that the crossing wire is short
-   * - ``u_core.u_packet_parser.picture_sent_seen``
-     - ``core_clk``
-     - ``cause_picture``
-
-The logic around them is small: a hold multiplexer of two gates for each of
-the four storage bits, one ``sg13g2_mux4_1`` read multiplexer, a few gates
-for ``picture_end`` and the toggle, an ``sg13g2_xnor2_1`` that gives the
-inverted set condition, and an ``sg13g2_nand2_1`` of that and the hold term
-of ``cause_picture`` (``cause_picture`` and not clear), which replaces the
-one ``sg13g2_o21ai_1`` of the base that used ``rec_last_in_pic``. After
-reset both toggle copies are 0, so the inverted set condition is 1 and the
-cause holds. Each new flop is an ``sg13g2_sdfrbpq_1``, like every flop of
-the base, the four storage flops with a tie-high reset. The estimate is 9
-flops, about 16 other logic cells and 4 tie cells added, 1 cell removed, and
-a few buffers on the two long nets, from the FIFO storage to the result port
-(about 1,450 um) and from ``u_sent_sync`` to ``cause_picture`` (about
-1,400 um).
-
-Each new flop is clocked from the nearest leaf buffer of its own domain's
-tree that has room for it under the fanout limit of eight. The two
-``u_sent_sync`` flops share one core leaf, so that no skew lies between
-them. Each flop is stitched into a scan chain of its own domain, next to a
-flop of that domain beside it: the storage bits beside the other entries of
-bit 78, ``picture_end`` and ``picture_sent`` in the interface chain beside
-the result port registers, ``u_sent_sync`` beside ``irq_level`` (a core flop
-in the north-east corner), and ``picture_sent_seen`` beside
-``cause_picture``. No base cell moves. The routed database has filler cells
-in every free site, so the fillers are taken out where a new cell goes and
-put back around it. The base's signal wires run on Metal2 and above over
-those free sites, and a new cell whose pins lie under another net's Metal2
-can only be reached by moving that net. Each new cell therefore takes the
-free site, within eight rows and 40 um of its place, whose pins have the
-fewest Metal2 shapes of unchanged nets over them, and of those the nearest;
-a cell with no free site in reach is left to the legaliser. The touched nets
-are routed incrementally and antennas are checked. A gate over the antenna
-ratio does not start a second routing round on the routed database, which
-would route its net again and move its neighbours: the pass stops, and the
-ECO starts again from the base's database with a diode beside that gate
-before routing (at most three passes; the last repairs in place if it
-must). Timing is repaired on extracted parasitics only where the new paths
-miss, and the GDS is written again with fill and seal ring.
-The clock report, scan shift and the other own checks are run again on the
-ECO's database.

@@ -39,7 +39,7 @@ module bushlark_core #(
   logic         res_wr_full;
   logic         res_rd_pop;
   logic         res_rd_valid;
-  logic [79:0]  res_rd_data;
+  logic [80:0]  res_rd_data;
 
   // Parser to loaders
   logic [15:0]  load_data;
@@ -141,6 +141,8 @@ module bushlark_core #(
   logic         rec_last_in_pic;
   logic         rec_ready;
   logic         rec_built;
+  logic         picture_sent;
+  logic         picture_sent_sync;
 
   // Reset both domains from either pin, each released on its own clock
   assign both_rst_n = core_rst_n & ifc_rst_n;
@@ -180,6 +182,14 @@ module bushlark_core #(
     .rst_n(ifc_rst_sync_n),
     .d(irq_level),
     .q(irq_level_sync)
+  );
+
+  // Carry the picture-sent toggle to the core domain
+  sync_cell u_sent_sync (
+    .clk(core_clk),
+    .rst_n(core_rst_sync_n),
+    .d(picture_sent),
+    .q(picture_sent_sync)
   );
 
   // Pixel port and FIFO
@@ -222,7 +232,7 @@ module bushlark_core #(
     .fifo_data(pix_rd_data),
     .fifo_pop(pix_rd_pop),
     .rec_built(rec_built),
-    .rec_last_in_pic(rec_last_in_pic),
+    .picture_sent(picture_sent_sync),
     .cur_live(cur_live),
     .win_live(win_live),
     .load_data(load_data),
@@ -519,13 +529,13 @@ module bushlark_core #(
   assign rec_built = rec_valid & rec_ready;
 
   async_fifo #(
-    .WIDTH(80),
+    .WIDTH(81),
     .ADDR_WIDTH(2)
   ) u_res_fifo (
     .wr_clk(core_clk),
     .wr_rst_n(core_rst_sync_n),
     .wr_valid(rec_valid),
-    .wr_data(rec_data),
+    .wr_data({rec_last_in_pic, rec_data}),
     .wr_full(res_wr_full),
     .wr_level(),
     .rd_clk(ifc_clk),
@@ -546,7 +556,8 @@ module bushlark_core #(
     .irq(irq),
     .fifo_valid(res_rd_valid),
     .fifo_data(res_rd_data),
-    .fifo_pop(res_rd_pop)
+    .fifo_pop(res_rd_pop),
+    .picture_sent(picture_sent)
   );
 
 endmodule

@@ -10,9 +10,9 @@ module packet_parser (
   input  logic [15:0] fifo_data,
   output logic        fifo_pop,
 
-  // Built records and slot occupancy
+  // Built records, sent pictures and slot occupancy
   input  logic        rec_built,
-  input  logic        rec_last_in_pic,
+  input  logic        picture_sent,
   input  logic [3:0]  cur_live,
   input  logic [9:0]  win_live,
 
@@ -108,6 +108,7 @@ module packet_parser (
   logic        irq_en_error;
   logic        cause_picture;
   logic        cause_error;
+  logic        picture_sent_seen;
 
   // Descriptor delay
   logic        done_write;
@@ -461,7 +462,7 @@ module packet_parser (
 
   // Set and clear the interrupt causes, a set wins over a clear
   assign set_error = (head_take & ~type_config & ~type_data & ~type_start & ~type_clear) | reject_data | config_reject;
-  assign set_picture = rec_built & rec_last_in_pic;
+  assign set_picture = picture_sent ^ picture_sent_seen;
   assign clear_picture = head_take & type_clear & fifo_data[0];
   assign clear_error = head_take & type_clear & fifo_data[1];
 
@@ -470,7 +471,9 @@ module packet_parser (
       cause_picture <= 1'b0;
       cause_error <= 1'b0;
       irq_level <= 1'b0;
+      picture_sent_seen <= 1'b0;
     end else begin
+      picture_sent_seen <= picture_sent;
       cause_picture <= set_picture | (cause_picture & ~clear_picture);
       cause_error <= set_error | (cause_error & ~clear_error);
       irq_level <= (cause_picture & irq_en_picture) | (cause_error & irq_en_error);

@@ -10,8 +10,9 @@ module result_port (
   output logic [7:0]  res_data,
   output logic        irq,
   input  logic        fifo_valid,
-  input  logic [79:0] fifo_data,
-  output logic        fifo_pop
+  input  logic [80:0] fifo_data,
+  output logic        fifo_pop,
+  output logic        picture_sent
 );
 
   logic [3:0] byte_index;
@@ -19,6 +20,7 @@ module result_port (
   logic       offer;
   logic       last_byte;
   logic [7:0] next_byte;
+  logic       picture_end;
 
   // Refill the output register when it is empty or its byte moves now.
   // res_ready drives these enables straight from its pad, because a registered
@@ -51,6 +53,24 @@ module result_port (
         res_data <= next_byte;
         byte_index <= last_byte ? 4'd0 : byte_index + 4'd1;
       end
+    end
+  end
+
+  // Mark byte 9 of a picture's last record while it waits in the register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_end <= 1'b0;
+    end else if (load) begin
+      picture_end <= offer & last_byte & fifo_data[80];
+    end
+  end
+
+  // Toggle once for each picture whose last byte has moved
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      picture_sent <= 1'b0;
+    end else if (res_valid && res_ready && picture_end) begin
+      picture_sent <= ~picture_sent;
     end
   end
 

@@ -106,3 +106,9 @@ min = 637000
 [[goal]]
 figure = "die_area_um2"
 max = 6185170
+
+# Power at the testbench's sustained workload, typical corner: at least 15%
+# below release 1.3's 127.0 mW
+[[goal]]
+figure = "power_mw"
+max = 108

@@ -116,6 +116,12 @@ scheme = "synchroniser"
 from = ["u_core.u_core_rst.stage2", "u_core.u_ifc_rst.stage2", "u_core.u_packet_parser.irq_level"]
 reason = "one register each, a level that changes once per reset or interrupt cause"
 
+# Picture-sent toggle from the result port to the parser
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_result_port.picture_sent"]
+reason = "a toggle that changes once for each picture, at least ten ifc_clk cycles apart, through u_sent_sync"
+
 # FIFO words, read under the synchronized write pointer
 [[crossing]]
 scheme = "qualified"

@@ -26,8 +26,15 @@ counts the ports on their bond pads (a `tool:` row; the own check of the
 routed wires passes). Of the own checks, only the SRAM diode joins fail, as
 in the base: 14 of the 1,034 SRAM antenna diodes join their pin only above
 Metal2. The table gives the measured figures of release 1.3
-beside those of release 1.2, with the run of each. `signoff/pending` lists
-every known miss of both configurations.
+beside those of release 1.2, with the run of each.
+
+Since release 1.3, ECO 1's change is part of the RTL and the testbench, and
+`make signoff` builds a single configuration, `bushlark`, from that RTL. The
+next release, 2.0, is to draw at most 108 mW at the workload (the
+specification's `power_mw` goal, 15% below release 1.3's 127.0 mW) through
+clock gating. No layout of the current RTL has been built yet, so the
+figures below are those of releases 1.3 and 1.2, and `signoff/pending`
+lists the misses of release 1.3's base configuration.
 
 ## Targets and results
 
@@ -118,6 +125,21 @@ failed on each in run 15.
   which the interface specification leaves free, so no test can hold it
   without a new rule there.
 
+## Earlier releases
+
+Each release is named by its commit, since the repository holds no tags.
+To rebuild one, check its commit out in a worktree of its own, with a
+`build/` link to an empty folder, and run `make signoff` there, for
+example `git worktree add ../bushlark-1.3 7b7ca42`. Release 1.3's
+`make signoff` builds release 1.2's database and then ECO 1 on it, as run
+15 did. The databases, GDS and views come out as the run records give
+them. The `signoff` runs there stop at their first item, `lock`, because
+the locked files have changed since: they now hold release 1.3's testbench
+and the `power_mw` goal (tried on a worktree of 7b7ca42, where `lock`
+reports `signoff/bushlark.limits.toml` and `tb/bushlark_tb.sv` changed and
+runs nothing after it). Each release's sign-off results are those of its
+run record and `runs/signoff.csv`.
+
 ## Release 1.3
 
 Release 1.3 is commit 7b7ca42; releases are named by commit, since the
@@ -206,12 +228,10 @@ The project needs the installed `signoff` command, which is its sign-off,
 together with OpenROAD-flow-scripts, OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
 
-- Test command (CI): `make ci`. It runs the testbench and mutants through
-  `signoff`, the model's self-check, a regeneration of the test cases, the
-  ECO's configuration check and testbench (on the patched RTL and on
-  release 1.2's), and the
-  flow from synthesis to detailed placement with the floorplan check and an
-  early sign-off run on the placed database.
+- Test command (CI): `make ci`. It runs the testbench, mutants and coverage
+  through `signoff`, the model's self-check, a regeneration of the test
+  cases, and the flow from synthesis to detailed placement with the
+  floorplan check and an early sign-off run on the placed database.
 - `make bench` runs only the testbench.
 - `make place` builds the placed database in `build/flow/`, `make cts` the
   clock trees, `make groute` the global route, and `make route` and
@@ -222,25 +242,10 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   report, and lists each with its size (run 7: four minutes).
   `make handoff-record RUN="run N"` copies the pad list and the clock
   report into `runs/`.
-- `make eco-src` writes the patched copy of the RTL and testbench for ECO 1
-  into `build/eco1/src/` from the patches in `eco/`; `make eco-bench` and
-  `make eco-function` run its testbench, mutants and coverage through
-  `signoff` with `signoff/bushlark_eco1.toml`, and
-  `make eco-bench-old-rtl` runs that testbench on release 1.2's RTL, where
-  it must fail (CI runs it).
-- `make eco` builds the base to GDS, resynthesizes the patched RTL and runs
-  the ECO script `eco/eco1.tcl` on the base's final database (new cells on
-  sites clear of other nets' Metal2 by `eco/clear_sites.tcl`; a second pass
-  from the base, with antenna diodes in place, if the first route leaves a
-  gate over the antenna ratio), then the final stage and the GDS, all in
-  `build/eco1/`; `make eco-handoff` writes
-  the ECO's hand-off set into `build/eco1/handoff/`.
-- `make signoff` rebuilds the base and the ECO to GDS and their views, and
-  runs `signoff` and the own checks below on both databases. From an empty
-  build folder on 8 threads, the base took 124 minutes to its views in
-  run 15 (143 in run 14), and the ECO (two passes of `15_eco1`), its GDS,
-  views and both sign-offs with their own checks about 120 more, beside
-  other sign-off runs, so it is not part of CI.
+- `make signoff` builds the chip to GDS and its views, and runs `signoff`
+  and the own checks below on the final database. From an empty build
+  folder on 8 threads, the build took 124 minutes to its views in run 15,
+  so it is not part of CI.
 
 ## Own checks
 
