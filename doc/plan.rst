@@ -589,6 +589,196 @@ tree stays short at the pad-side registers. Insertion from each clock pad is
 at most 3.5 ns, skew at most 0.6 ns across the flops and SRAM clock pins of
 each domain, and hold buffers stay under 8% of the cell area.
 
+Clock gating
+------------
+
+From release 2.0, 52 register groups of the core domain are clocked through
+a clock gate, besides the eight SRAM read registers. Each gate is an
+instance of ``clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is
+``scan_en``. A group is a bus or array that loads under one condition. It
+gets a gate when it is wide (28 flops or more) and its gate would be open on
+fewer than 60% of the workload's cycles. Run 16 measured the load duty of
+every group (``runs/run16_power_baseline.rst``) and estimates 50 mW saved by
+the gates below, before the gates' own power and the tree above them.
+
+Each gate's enable is a flop, or a decode of a few flops, so it settles
+early in the cycle and meets the latch's setup against the gate's clock pin,
+which the tree reaches ahead of the flops behind it. The RTL keeps each
+group's load condition inside the gated process, so a gate that is open on
+more cycles than its enable's (in shift, or with the enable forced) changes
+nothing but power.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - gate
+     - registers
+     - enable
+     - flops
+     - open
+   * - ``u_search.g_row[0..7].u_row``
+     - ``u_diff_gate``
+     - ``difference``, ``negative``, ``diff_row``, ``diff_last``
+     - ``in_valid`` (``feed_valid``)
+     - 8 x 149
+     - 57.2%
+   * -
+     - ``u_quad_gate``
+     - ``quad``, ``quad_row``, ``quad_last``, ``quad_first``
+     - ``diff_valid``
+     - 8 x 46
+     - 57.2%
+   * -
+     - ``u_acc_gate``
+     - ``left_acc``, ``right_acc``
+     - ``quad_valid``
+     - 8 x 28
+     - 57.2%
+   * -
+     - ``u_hold_gate``
+     - ``left_top``, ``right_top``, ``sums``
+     - ``hold_load``, a flop set a stage ahead for a block's row 7 or a pass's last row
+     - 8 x 84
+     - 7.2%
+   * - ``u_search.u_halfpel``
+     - ``u_fill_gate``
+     - row store
+     - ``fill``
+     - 408
+     - 1.6%
+   * - ``u_search.u_align``
+     - ``u_word_gate``
+     - ``window_word``, ``current_word``
+     - ``raw_fresh``, a read delayed by two flops
+     - 384
+     - 65.9%
+   * - ``u_search.u_control``
+     - ``u_copy_gate``
+     - the decision copy
+     - ``state == COPY``
+     - 107
+     - 0.03%
+   * - ``u_decision.u_intra``
+     - ``u_write_gate``
+     - ``write_sram``, ``write_addr``, ``write_data``
+     - ``cur_wr_valid``
+     - 71
+     - 0.9%
+   * -
+     - ``u_load_gate``
+     - ``column_sum``, ``half_sum``
+     - ``write_valid``
+     - 393
+     - 0.9%
+   * -
+     - ``u_row_gate``
+     - ``row_sum``
+     - ``total_valid``
+     - 352
+     - 0.9%
+   * -
+     - ``u_walsh_gate``
+     - ``walsh_pair``, ``walsh_half``, ``load_data``
+     - ``issue_count`` not 0 or ``walsh_valid`` not 0
+     - 128
+     - 3.2%
+   * -
+     - ``u_fetch_gate``
+     - ``left_column``, ``ref_word``, ``own_word``
+     - ``fetch_valid[1]``
+     - 290
+     - 1.0%
+   * -
+     - ``u_term_gate``, ``u_sum_gate``
+     - term and sum stages
+     - ``pair_valid``, ``term_valid``
+     - 134, 42
+     - 0.45%
+   * - ``u_decision.u_obmc``
+     - ``u_vector_gate``
+     - the decision's vectors
+     - ``dec_start``
+     - 85
+     - 0.03%
+   * -
+     - ``u_row_gate``, ``u_pred_gate``, ``u_diff_gate``, ``u_prod_gate``
+     - row, prediction, difference and product stages
+     - ``rd_valid``, ``row_valid``, ``pred_valid``, ``diff_valid``
+     - 147, 208, 77, 50
+     - 7.2 to 8.3%
+   * - ``u_decision.u_record``
+     - ``u_record_gate``
+     - ``rec_data``
+     - ``decide_valid``
+     - 72
+     - 0.03%
+   * - ``u_window_loader``
+     - ``u_edge_gate``
+     - ``edge_column``
+     - ``strip_load`` in the edge strip or beyond it
+     - 384
+     - 2.7%
+   * -
+     - ``u_word_gate``
+     - ``win_wr_data``
+     - ``strip_load``
+     - 64
+     - 13.5%
+   * - ``u_current_loader``
+     - ``u_word_gate``
+     - ``cur_wr_data``
+     - ``cur_load``
+     - 64
+     - 3.6%
+   * - ``u_res_fifo``
+     - ``u_storage_gate``
+     - the four entries
+     - ``wr_take``
+     - 292
+     - 0.03%
+
+Flop counts are those of the synthesized netlist. With the SRAM read
+registers, 6,670 of about 9,180 flops sit behind a gate.
+
+These stay on the free clock:
+
+* every register with an asynchronous reset, the enables among them, since
+  they must take their reset value and may load in the first cycle after
+  reset;
+* the reset synchronizers, the ``sync_cell`` synchronizers and the FIFO
+  pointers;
+* the whole ``ifc_clk`` domain: the pixel-side registers and the pixel FIFO's
+  storage sit on the short tree that the port budgets need, and the storage
+  loads on 79% of ``ifc_clk`` cycles;
+* groups under 28 flops, and groups whose gate would be open on most cycles
+  or whose condition has many terms (the select stage, the parser's
+  configuration registers, the alignment stage's output registers, whose
+  shift controls can change without a new read).
+
+No gated register has a reset. While a reset is asserted, the gates' enables
+are held at 0 by their own resets or decode to 0, so the gated registers
+keep their values, and nothing reads them before their stage's valid flag
+has been set again.
+
+Scan. In shift (``scan_en`` at 1) every gate is open, so each chain shifts
+through gated and free flops alike. In capture (``test_mode`` at 1,
+``scan_en`` at 0) each gate follows its functional enable, which is itself a
+scan flop or a decode of scan flops, so the pattern sets it: a group whose
+enable is 0 holds its shifted value through the capture edge. The eight
+chains and their pins are unchanged.
+
+Clock tree. Before the tree is built, each gate is moved to the centre of
+its registers. The tree builder then builds each gate's subtree and hangs
+the gate on the register tree as a sink whose insertion delay is its
+subtree's, which puts the gated flops near the free ones. A gate adds about
+0.2 ns at the slow corner between its clock pin and its leaf buffers, which
+the builder takes from the register tree's levels above the gate. The
+stage reports each gated group's arrivals beside the free flops', and the
+clock report does so on the final database. Release 1.3's core skew was
+0.567 ns at the slow corner against 0.6 ns, so the gated groups must land
+within the free flops' spread.
+
 Power
 -----
 

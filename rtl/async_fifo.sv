@@ -3,10 +3,12 @@
 module async_fifo #(
   parameter int WIDTH = 16,
   parameter int ADDR_WIDTH = 4,
-  parameter bit READ_REGISTER = 1'b0
+  parameter bit READ_REGISTER = 1'b0,
+  parameter bit GATE_STORAGE = 1'b0
 ) (
   input  logic                  wr_clk,
   input  logic                  wr_rst_n,
+  input  logic                  scan_en,
   input  logic                  wr_valid,
   input  logic [WIDTH-1:0]      wr_data,
   output logic                  wr_full,
@@ -67,7 +69,21 @@ module async_fifo #(
     end
   end
 
-  always_ff @(posedge wr_clk) begin
+  logic storage_clk;
+
+  // Clock the storage only on writes, where the parameter asks for it
+  if (GATE_STORAGE) begin : g_storage_gate
+    clock_gate u_storage_gate (
+      .clk(wr_clk),
+      .enable(wr_take),
+      .test_enable(scan_en),
+      .gated_clk(storage_clk)
+    );
+  end else begin : g_storage_clock
+    assign storage_clk = wr_clk;
+  end
+
+  always_ff @(posedge storage_clk) begin
     if (wr_take) begin
       storage[wr_bin[ADDR_WIDTH-1:0]] <= wr_data;
     end

@@ -212,6 +212,7 @@ module bushlark_core #(
   ) u_pix_fifo (
     .wr_clk(ifc_clk),
     .wr_rst_n(ifc_rst_sync_n),
+    .scan_en(scan_en),
     .wr_valid(pix_wr_valid),
     .wr_data(pix_wr_data),
     .wr_full(),
@@ -264,6 +265,7 @@ module bushlark_core #(
   window_loader u_window_loader (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_width(cfg_width),
     .strip_load(strip_load),
     .strip_number(strip_number),
@@ -284,6 +286,7 @@ module bushlark_core #(
   current_loader u_current_loader (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cur_load(cur_load),
     .cur_slot(cur_slot),
     .load_row(load_row[3:0]),
@@ -305,6 +308,7 @@ module bushlark_core #(
   ) u_search (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_width(cfg_width),
     .cfg_height(cfg_height),
     .cfg_annex_d(cfg_annex_d),
@@ -371,6 +375,7 @@ module bushlark_core #(
   decision_path u_decision (
     .clk(core_clk),
     .rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .cfg_width(cfg_width),
     .cfg_height(cfg_height),
     .cfg_annex_d(cfg_annex_d),
@@ -530,10 +535,12 @@ module bushlark_core #(
 
   async_fifo #(
     .WIDTH(81),
-    .ADDR_WIDTH(2)
+    .ADDR_WIDTH(2),
+    .GATE_STORAGE(1'b1)
   ) u_res_fifo (
     .wr_clk(core_clk),
     .wr_rst_n(core_rst_sync_n),
+    .scan_en(scan_en),
     .wr_valid(rec_valid),
     .wr_data({rec_last_in_pic, rec_data}),
     .wr_full(res_wr_full),

@@ -3,6 +3,7 @@
 module candidate_row (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
     input  logic         in_valid,
     input  logic [3:0]   in_row,
     input  logic         in_last,
@@ -36,6 +37,41 @@ module candidate_row (
   logic [13:0]  right_next;
   logic [13:0]  left_top;
   logic [13:0]  right_top;
+  logic         hold_load;
+
+  logic         diff_clk;
+  logic         quad_clk;
+  logic         acc_clk;
+  logic         hold_clk;
+
+  // Clock each stage only on cycles that carry a candidate row
+  clock_gate u_diff_gate (
+    .clk(clk),
+    .enable(in_valid),
+    .test_enable(scan_en),
+    .gated_clk(diff_clk)
+  );
+
+  clock_gate u_quad_gate (
+    .clk(clk),
+    .enable(diff_valid),
+    .test_enable(scan_en),
+    .gated_clk(quad_clk)
+  );
+
+  clock_gate u_acc_gate (
+    .clk(clk),
+    .enable(quad_valid),
+    .test_enable(scan_en),
+    .gated_clk(acc_clk)
+  );
+
+  clock_gate u_hold_gate (
+    .clk(clk),
+    .enable(hold_load),
+    .test_enable(scan_en),
+    .gated_clk(hold_clk)
+  );
 
   // Absolute differences, one lane per pixel
   assign reference = use_half ? half_pixels : window_pixels;
@@ -47,7 +83,7 @@ module candidate_row (
   end
 
   // Keep the ones' complement and the sign, the sign is added back in the tree
-  always_ff @(posedge clk) begin
+  always_ff @(posedge diff_clk) begin
     for (int lane = 0; lane < 16; lane++) begin
       difference[8*lane +: 8] <= signed_difference[9*lane +: 8] ^ {8{signed_difference[9*lane + 8]}};
       negative[lane] <= signed_difference[9*lane + 8];
@@ -62,13 +98,13 @@ module candidate_row (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge diff_clk) begin
     diff_row <= in_row;
     diff_last <= in_last;
   end
 
   // Sum groups of four lanes
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quad_clk) begin
     for (int group = 0; group < 4; group++) begin
       quad[10*group +: 10] <= 10'(difference[32*group +: 8]) + 10'(difference[32*group + 8 +: 8])
                             + 10'(difference[32*group + 16 +: 8]) + 10'(difference[32*group + 24 +: 8])
@@ -85,10 +121,19 @@ module candidate_row (
   end
 
   // Decode a block's first row a stage early because its select fans out over both accumulators
-  always_ff @(posedge clk) begin
+  always_ff @(posedge quad_clk) begin
     quad_row <= diff_row;
     quad_last <= diff_last;
     quad_first <= diff_row[2:0] == 3'd0;
+  end
+
+  // Mark a block's last row or a pass's last row a stage early for the hold gate
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_load <= 1'b0;
+    end else begin
+      hold_load <= diff_valid & (diff_row[2:0] == 3'd7 | diff_last);
+    end
   end
 
   // Accumulate the left and right halves over eight rows
@@ -97,19 +142,22 @@ module candidate_row (
   assign left_next = quad_first ? 14'(left_sum) : left_acc + 14'(left_sum);
   assign right_next = quad_first ? 14'(right_sum) : right_acc + 14'(right_sum);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge acc_clk) begin
     if (quad_valid) begin
       left_acc <= left_next;
       right_acc <= right_next;
-      if (quad_row[2:0] == 3'd7) begin
-        left_top <= left_next;
-        right_top <= right_next;
-      end
+    end
+  end
+
+  always_ff @(posedge hold_clk) begin
+    if (quad_valid && quad_row[2:0] == 3'd7) begin
+      left_top <= left_next;
+      right_top <= right_next;
     end
   end
 
   // Hold the block sums of a finished pass for read-out
-  always_ff @(posedge clk) begin
+  always_ff @(posedge hold_clk) begin
     if (quad_valid && quad_last) begin
       sums[13:0] <= quad_row[3] ? left_top : left_next;
       sums[27:14] <= quad_row[3] ? right_top : right_next;

@@ -3,6 +3,7 @@
 module current_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // Current macroblock words from the parser
   input  logic        cur_load,
@@ -52,7 +53,17 @@ module current_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  // Clock the write word only on current words
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(cur_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     cur_wr_data <= {load_data, word_hold};
   end
 

@@ -3,6 +3,7 @@
 module decision_path (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // configuration
   /* verilator lint_off UNUSEDSIGNAL */
@@ -136,6 +137,7 @@ module decision_path (
   obmc_decide u_obmc (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cfg_annex_f(cfg_annex_f),
     .dec_start(dec_start),
     .dec_mv16_x(dec_mv16_x),
@@ -180,6 +182,7 @@ module decision_path (
   intra_unit u_intra (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .cur_wr_valid(cur_wr_valid),
     .cur_wr_sram(cur_wr_sram),
     .cur_wr_addr(cur_wr_addr),
@@ -273,6 +276,7 @@ module decision_path (
   record_builder u_record (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .dec_start(dec_start),
     .dec_mb_x(dec_mb_x),
     .dec_mb_y(dec_mb_y),

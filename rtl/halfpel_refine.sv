@@ -2,6 +2,7 @@
 
 module halfpel_refine (
     input  logic          clk,
+    input  logic          scan_en,
     input  logic          fill,
     input  logic [143:0]  window_pixels,
     output logic [1023:0] half_pixels
@@ -35,8 +36,18 @@ module halfpel_refine (
     end
   end
 
+  logic         fill_clk;
+
+  // Clock the row store only while a half-pixel pass fills it
+  clock_gate u_fill_gate (
+    .clk(clk),
+    .enable(fill),
+    .test_enable(scan_en),
+    .gated_clk(fill_clk)
+  );
+
   // Keep the middle row and the lower interpolations of the previous row pair
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fill_clk) begin
     if (fill) begin
       middle <= window_pixels;
       upper_square <= lower_square;

@@ -3,6 +3,7 @@
 module intra_unit (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         cur_wr_valid,
   input  logic         cur_wr_sram,
@@ -80,7 +81,17 @@ module intra_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  // Clock the write copy only on current writes
+  clock_gate u_write_gate (
+    .clk(clk),
+    .enable(cur_wr_valid),
+    .test_enable(scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_sram <= cur_wr_sram;
     write_addr <= cur_wr_addr;
     write_data <= cur_wr_data;
@@ -88,8 +99,18 @@ module intra_unit (
 
   assign write_block = {write_addr[3], write_sram};
 
+  logic load_clk;
+
+  // Clock the column sums only on current writes
+  clock_gate u_load_gate (
+    .clk(clk),
+    .enable(write_valid),
+    .test_enable(scan_en),
+    .gated_clk(load_clk)
+  );
+
   // Add each written row into its block's column sums
-  always_ff @(posedge clk) begin
+  always_ff @(posedge load_clk) begin
     if (write_valid) begin
       for (int j = 0; j < 8; j++) begin
         column_sum[write_block][j] <= (fresh[write_block] ? 11'd0 : column_sum[write_block][j]) + {3'b000, write_data[8*j +: 8]};
@@ -109,6 +130,19 @@ module intra_unit (
       total_block <= half_block;
       total_row <= half_row;
     end
+  end
+
+  logic row_clk;
+
+  // Clock the row sums only when a row total arrives
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(total_valid),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (total_valid) begin
       row_sum[total_block][total_row] <= row_total;
     end
@@ -210,8 +244,18 @@ module intra_unit (
     end
   end
 
+  logic walsh_clk;
+
+  // Clock the transform tree only while words pass through it
+  clock_gate u_walsh_gate (
+    .clk(clk),
+    .enable(issue_count != 3'd0 || walsh_valid != 3'b000),
+    .test_enable(scan_en),
+    .gated_clk(walsh_clk)
+  );
+
   // Add the signed column or row sums in a small tree
-  always_ff @(posedge clk) begin
+  always_ff @(posedge walsh_clk) begin
     for (int m = 0; m < 4; m++) begin
       walsh_pair[m] <= (walsh_sign[2*m] ? -{2'b00, walsh_input[2*m]} : {2'b00, walsh_input[2*m]})
                      + (walsh_sign[2*m + 1] ? -{2'b00, walsh_input[2*m + 1]} : {2'b00, walsh_input[2*m + 1]});
@@ -382,8 +426,18 @@ module intra_unit (
 
   assign default_word = fetch_half[1] ? 48'd0 : {36'd0, 12'd1024};
 
+  logic fetch_clk;
+
+  // Clock the fetched words only on cycles that return one
+  clock_gate u_fetch_gate (
+    .clk(clk),
+    .enable(fetch_valid[1]),
+    .test_enable(scan_en),
+    .gated_clk(fetch_clk)
+  );
+
   // Keep the columns of blocks 1 and 3 for the next macroblock
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (fetch_valid[1] && fetch_own[1] && fetch_column[1] && fetch_block[1][0]) begin
       left_column[fetch_block[1][1]][fetch_half[1]] <= coef_rdata;
     end
@@ -404,7 +458,7 @@ module intra_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge fetch_clk) begin
     if (fetch_valid[1] && fetch_ref[1]) begin
       if (fetch_default[1]) begin
         ref_word <= default_word;
@@ -452,7 +506,17 @@ module intra_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic term_clk;
+
+  // Clock the term stage on paired words
+  clock_gate u_term_gate (
+    .clk(clk),
+    .enable(pair_valid),
+    .test_enable(scan_en),
+    .gated_clk(term_clk)
+  );
+
+  always_ff @(posedge term_clk) begin
     if (pair_valid) begin
       term_column <= pair_column;
       term_dc <= pair_column && !pair_half;
@@ -490,7 +554,17 @@ module intra_unit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  // Clock the word sums on their terms
+  clock_gate u_sum_gate (
+    .clk(clk),
+    .enable(term_valid),
+    .test_enable(scan_en),
+    .gated_clk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     if (term_valid) begin
       sum_column <= term_column;
       sum_dc <= term_dc;

@@ -3,6 +3,7 @@
 module obmc_decide (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         cfg_annex_f,
 
   input  logic         dec_start,
@@ -58,8 +59,18 @@ module obmc_decide (
   logic [6:0]  right_x;
   logic [6:0]  right_y;
 
+  logic vector_clk;
+
+  // Clock the vector copy at each decision start
+  clock_gate u_vector_gate (
+    .clk(clk),
+    .enable(dec_start),
+    .test_enable(scan_en),
+    .gated_clk(vector_clk)
+  );
+
   // Capture the vectors of the decision
-  always_ff @(posedge clk) begin
+  always_ff @(posedge vector_clk) begin
     if (dec_start) begin
       mv16_x <= dec_mv16_x;
       mv16_y <= dec_mv16_y;
@@ -319,7 +330,17 @@ module obmc_decide (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic row_clk;
+
+  // Clock the row stage on returned reads
+  clock_gate u_row_gate (
+    .clk(clk),
+    .enable(rd_valid),
+    .test_enable(scan_en),
+    .gated_clk(row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (rd_valid) begin
       row_first <= back_index == 4'd0;
       row_last <= back_last;
@@ -362,7 +383,17 @@ module obmc_decide (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pred_clk;
+
+  // Clock the prediction stage on its rows
+  clock_gate u_pred_gate (
+    .clk(clk),
+    .enable(row_valid),
+    .test_enable(scan_en),
+    .gated_clk(pred_clk)
+  );
+
+  always_ff @(posedge pred_clk) begin
     if (row_valid) begin
       pred_last <= row_last;
       pred_config <= row_config;
@@ -432,7 +463,17 @@ module obmc_decide (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic diff_clk;
+
+  // Clock the difference stage on its rows
+  clock_gate u_diff_gate (
+    .clk(clk),
+    .enable(pred_valid),
+    .test_enable(scan_en),
+    .gated_clk(diff_clk)
+  );
+
+  always_ff @(posedge diff_clk) begin
     if (pred_valid) begin
       diff_last <= pred_last;
       diff_config <= pred_config;
@@ -466,7 +507,17 @@ module obmc_decide (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic prod_clk;
+
+  // Clock the product stage on its rows
+  clock_gate u_prod_gate (
+    .clk(clk),
+    .enable(diff_valid),
+    .test_enable(scan_en),
+    .gated_clk(prod_clk)
+  );
+
+  always_ff @(posedge prod_clk) begin
     if (diff_valid) begin
       prod_last <= diff_last;
       prod_config <= diff_config;

@@ -3,6 +3,7 @@
 module record_builder (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         dec_start,
   input  logic [5:0]   dec_mb_x,
@@ -79,8 +80,18 @@ module record_builder (
     end
   end
 
+  logic record_clk;
+
+  // Clock the record register only when a decision arrives
+  clock_gate u_record_gate (
+    .clk(clk),
+    .enable(decide_valid),
+    .test_enable(scan_en),
+    .gated_clk(record_clk)
+  );
+
   // Hold the record until the result FIFO takes it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge record_clk) begin
     if (decide_valid) begin
       rec_data[7:0] <= {decide_pred, mb_x};
       rec_data[15:8] <= {decide_mode, mb_y};

@@ -5,6 +5,7 @@ module search_control #(
 ) (
     input  logic              clk,
     input  logic              rst_n,
+    input  logic              scan_en,
     input  logic [5:0]        cfg_height,
 
     input  logic              win_wr_valid,
@@ -118,6 +119,7 @@ module search_control #(
 
   // Macroblock waiting for its decision
   logic        pend_valid;
+  logic        copy_clk;
   logic        pend_top;
   logic        pend_bottom;
   logic [3:0]  pend_base;
@@ -371,8 +373,16 @@ module search_control #(
     end
   end
 
+  // Clock the descriptor copy only in its one cycle
+  clock_gate u_copy_gate (
+    .clk(clk),
+    .enable(state == COPY),
+    .test_enable(scan_en),
+    .gated_clk(copy_clk)
+  );
+
   // Keep the descriptor and results for the decision
-  always_ff @(posedge clk) begin
+  always_ff @(posedge copy_clk) begin
     if (state == COPY) begin
       dec_mb_x <= cur_x;
       dec_mb_y <= cur_y;

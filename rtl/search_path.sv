@@ -5,6 +5,7 @@ module search_path #(
 ) (
     input  logic         clk,
     input  logic         rst_n,
+    input  logic         scan_en,
 
     // configuration
     input  logic [5:0]   cfg_width,
@@ -117,6 +118,7 @@ module search_path #(
   ) u_control (
       .clk(clk),
       .rst_n(rst_n),
+      .scan_en(scan_en),
       .cfg_height(cfg_height),
       .win_wr_valid(win_wr_valid),
       .win_wr_sram(win_wr_sram),
@@ -197,6 +199,9 @@ module search_path #(
       .ROWS(ROWS)
   ) u_align (
       .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .read(|(win_ce & ~win_we) | |(cur_ce & ~cur_we)),
       .window_raw(win_rdata),
       .current_raw(cur_rdata),
       .word_shift(align_word_shift),
@@ -211,6 +216,7 @@ module search_path #(
 
   halfpel_refine u_halfpel (
       .clk(clk),
+      .scan_en(scan_en),
       .fill(half_fill),
       .window_pixels(window_pixels[143:0]),
       .half_pixels(half_pixels)
@@ -229,6 +235,7 @@ module search_path #(
     candidate_row u_row (
         .clk(clk),
         .rst_n(rst_n),
+        .scan_en(scan_en),
         .in_valid(feed_valid),
         .in_row(feed_row),
         .in_last(feed_last),

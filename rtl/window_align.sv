@@ -4,6 +4,9 @@ module window_align #(
     parameter int ROWS = 8
 ) (
     input  logic         clk,
+    input  logic         rst_n,
+    input  logic         scan_en,
+    input  logic         read,
     input  logic [255:0] window_raw,
     input  logic [127:0] current_raw,
     input  logic [1:0]   word_shift,
@@ -20,8 +23,31 @@ module window_align #(
   logic [255:0] rotated;
   logic [255:0] shifted;
 
+  logic         read_issued;
+  logic         raw_fresh;
+  logic         word_clk;
+
+  // Follow each read to the cycle after its data reach the read registers
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      raw_fresh <= 1'b0;
+    end else begin
+      read_issued <= read;
+      raw_fresh <= read_issued;
+    end
+  end
+
+  // Clock the capture only when the read registers hold new data
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(raw_fresh),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
   // Capture the SRAM outputs at the channel mouth
-  always_ff @(posedge clk) begin
+  always_ff @(posedge word_clk) begin
     window_word <= window_raw;
     current_word <= current_raw;
   end

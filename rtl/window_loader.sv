@@ -3,6 +3,7 @@
 module window_loader (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [5:0]  cfg_width,
 
   // Strip words from the parser
@@ -93,8 +94,18 @@ module window_loader (
     end
   end
 
+  logic edge_clk;
+
+  // Clock the edge column only on words of the edge strip and beyond
+  clock_gate u_edge_gate (
+    .clk(clk),
+    .enable(strip_load & (edge_strip | beyond_strip)),
+    .test_enable(scan_en),
+    .gated_clk(edge_clk)
+  );
+
   // Keep column W-1 of every row until the strip beyond the edge has used it
-  always_ff @(posedge clk) begin
+  always_ff @(posedge edge_clk) begin
     if (strip_load && edge_strip && load_word == 3'd3) begin
       edge_column <= {edge_column[375:0], load_data[15:8]};
     end
@@ -155,7 +166,17 @@ module window_loader (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic word_clk;
+
+  // Clock the write word only on strip words
+  clock_gate u_word_gate (
+    .clk(clk),
+    .enable(strip_load),
+    .test_enable(scan_en),
+    .gated_clk(word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
     win_wr_data <= write_data;
   end
 
