@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
-.PHONY: all ci bench function-ci cases cases-check model-check signoff signoff-run own-checks handoff
+.PHONY: all ci bench function-ci unit cases cases-check model-check signoff signoff-run own-checks handoff
 
 all: ci
 
@@ -18,6 +18,10 @@ bench:
 
 function-ci:
 	env -u BUSHLARK_FLOW_SDC signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/function -j $(NUM_CORES)
+
+# Unit benches
+unit:
+	python3 tb/unit/irq_reset_check.py
 
 # Reference model and cases
 cases:
@@ -33,7 +37,7 @@ model-check:
 	python3 tests/model_selfcheck.py
 
 # Continuous integration
-ci: function-ci model-check cases-check flow-ci
+ci: function-ci unit model-check cases-check flow-ci
 
 # Full sign-off from a clean checkout
 # The command runs first and then every own check; the target fails if any

@@ -309,7 +309,7 @@ packet acts when the chip reads it. A new configuration becomes active when
 the chip reads the header of the next picture's first data packet. ``irq``
 follows a clear or a change of the active ``irq_en_picture`` within four
 ``ifc_clk`` cycles of the acceptance of that header. In the cases below, "in
-time" means accepted at least two ``ifc_clk`` cycles before the edge at
+time" means accepted at least three ``ifc_clk`` cycles before the edge at
 which byte 9 moves, with no unread packet ahead of it, and "late" means
 accepted after that edge, with no unread packet ahead of it.
 
