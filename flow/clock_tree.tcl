@@ -43,26 +43,27 @@ proc channel_band {srams x y} {
     return [list [expr {$south - $margin}] [expr {$north + $margin}] $east]
 }
 
-# Place each read clock gate among its registers
-# The placer puts a gate outside the blocked channel, where it can stand
-# beyond an SRAM from its registers, and the tree builder then roots the
-# gate's subtree there. Each gate goes to its registers' centre.
-foreach sram $srams {
-    set wrapper [string range [$sram getName] 0 end-[string length .u_mem]]
-    set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
+# Place each clock gate among its registers
+# The placer puts a gate where its enable logic pulls it, which can stand
+# beyond an SRAM or far from its registers, and the tree builder then roots
+# the gate's subtree there. Each gate goes to its registers' centre.
+set clock_gates {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lappend clock_gates $inst
     set sum_x 0
     set sum_y 0
     set sinks 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [[$iterm getInst] getLocation] x y
         incr sum_x $x
         incr sum_y $y
         incr sinks
     }
-    $gate setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
-    puts "cts: [$gate getName] placed at the centre of its $sinks registers"
+    $inst setLocation [expr {$sum_x / $sinks}] [expr {$sum_y / $sinks}]
 }
+puts "cts: [llength $clock_gates] clock gates placed at the centre of their registers"
 
 # Build both trees
 # Liberty's fanout limit of 8 binds the tree, so leaf clusters hold at most
@@ -347,8 +348,145 @@ proc rebalance_sram_clocks {block srams lead reach} {
     puts "cts: $removed buffers of the gates' tree removed"
 }
 
+# Collect the flops below a clock gate, through the tree's buffers
+proc gated_flops {gate} {
+    set flops {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[[$load getMaster] isBlock]} continue
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                lappend flops [$load getName]
+                continue
+            }
+            foreach output [$load getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend nets [$output getNet]
+                }
+            }
+        }
+    }
+    return $flops
+}
+
+proc clock_pin_arrivals {flops} {
+    set arrivals {}
+    foreach flop $flops {
+        lappend arrivals [pin_arrival $flop/CLK]
+    }
+    return $arrivals
+}
+
+proc mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Arrivals of the core flops that no gate clocks
+proc free_flop_arrivals {gates} {
+    set gated [dict create]
+    foreach gate $gates {
+        foreach flop [gated_flops $gate] {
+            dict set gated $flop 1
+        }
+    }
+    set arrivals {}
+    foreach cell [all_registers -clock core_clk -cells] {
+        set inst [sta::sta_to_db_inst $cell]
+        if {[[$inst getMaster] isBlock] || [dict exists $gated [$inst getName]]} continue
+        lappend arrivals [pin_arrival [$inst getName]/CLK]
+    }
+    return $arrivals
+}
+
+# Report each gated group's arrivals beside the free flops'
+# The copies of one gate are reported together.
+proc report_gated_groups {gates} {
+    set groups [dict create]
+    foreach gate $gates {
+        regsub {_copy[0-9]+$} [$gate getName] {} name
+        dict lappend groups $name {*}[clock_pin_arrivals [gated_flops $gate]]
+    }
+    dict for {name arrivals} $groups {
+        puts [format "cts: gated group %s, %d flops, slow arrival %.3f to %.3f ns, mean %.3f" $name \
+            [llength $arrivals] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+    }
+    set free [free_flop_arrivals $gates]
+    puts [format "cts: free core flops, %d, slow arrival %.3f to %.3f ns, mean %.3f" [llength $free] \
+        [tcl::mathfunc::min {*}$free] [tcl::mathfunc::max {*}$free] [mean $free]]
+}
+
+# Delay the free flops' leaves to the gated flops' arrival
+# Each copy of a register-group gate drives a leaf's worth of flops and sits
+# in a leaf cluster of the register tree, so its flops arrive later than the
+# free flops by the gate's delay: 0.2 to 0.55 ns in run 17's trial tree, with
+# the gated flops within 0.1 ns of each other. Each leaf net that drives
+# only free core flops gets a buffer in front of those flops for as long as
+# its flops' mean is short of the gated flops' mean by more than the
+# tolerance, in passes with a new estimate each.
+proc delay_free_leaves {block gates passes} {
+    set gated [dict create]
+    set gated_arrivals {}
+    foreach gate $gates {
+        if {[string match *u_rdata_gate* [$gate getName]]} continue
+        foreach flop [gated_flops $gate] {
+            dict set gated $flop 1
+            lappend gated_arrivals [pin_arrival $flop/CLK]
+        }
+    }
+    set target [mean $gated_arrivals]
+    puts "cts: gated flops' mean arrival [format %.3f $target] ns"
+    set count 0
+    for {set pass 1} {$pass <= $passes} {incr pass} {
+        set inserted 0
+        foreach net [$block getNets] {
+            if {[$net getSigType] ne "CLOCK"} continue
+            set driver {}
+            set flops {}
+            set other 0
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } elseif {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]
+                    && ![dict exists $gated [[$iterm getInst] getName]]
+                    && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_slgcp_1]} {
+                    lappend flops [[$iterm getInst] getName]
+                } else {
+                    incr other
+                }
+            }
+            if {$driver eq "" || $other || ![llength $flops]} continue
+            if {![string match clkbuf* [$driver getName]] && ![string match free_delay_* [$driver getName]]} continue
+            if {![string match *core_clk* [$net getName]] && ![string match free_delay_* [$net getName]]} continue
+            set arrival [mean [clock_pin_arrivals $flops]]
+            if {$target - $arrival <= $::env(CTS_FREE_DELAY_TOLERANCE)} continue
+            lassign [$driver getLocation] x y
+            set name free_delay_$count
+            set pins {}
+            foreach flop $flops {
+                lappend pins [get_pins $flop/CLK]
+            }
+            insert_buffer -buffer_cell $::env(CTS_FREE_DELAY_BUF) -load_pins $pins \
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
+            [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
+            incr count
+            incr inserted
+        }
+        puts "cts: pass $pass, $inserted free leaves delayed"
+        if {$inserted == 0} break
+        estimate_parasitics -placement
+    }
+    puts "cts: $count delay buffers in front of free flops"
+}
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+report_gated_groups $clock_gates
+delay_free_leaves $block $clock_gates $::env(CTS_FREE_DELAY_PASSES)
+report_gated_groups $clock_gates
 rebalance_sram_clocks $block $srams $::env(CTS_SRAM_LEAD) $::env(CTS_TAP_REACH)
 
 # Legalize the tree
@@ -400,13 +538,15 @@ proc report_clock_figures {block} {
     set buffers 0
     foreach inst [$block getInsts] {
         if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]
-            || [string match read_clock_* [$inst getName]]} {
+            || [string match read_clock_* [$inst getName]] || [string match free_delay_* [$inst getName]]} {
             incr buffers
         }
     }
     dict set figures clock_buffers $buffers
     return $figures
 }
+
+report_gated_groups $clock_gates
 set clock_figures [report_clock_figures $block]
 dict for {key value} $clock_figures {
     puts "cts: $key $value"

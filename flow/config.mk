@@ -72,6 +72,8 @@ export PLACE_DENSITY = 0.65
 # Fence for the interface domain's result-side registers, in the north-east corner
 export BUSHLARK_RESULT_REGION_WIDTH = 150
 export BUSHLARK_RESULT_REGION_HEIGHT = 100
+# Flops behind one copy of a register-group clock gate, a leaf's worth
+export BUSHLARK_GATE_CLUSTER = 8
 # Rows east of the window channels for the window alignment and the search
 # control's window registers
 export BUSHLARK_ALIGN_REGION_WIDTH = 250
@@ -105,6 +107,11 @@ export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SRAM_BUF = sg13g2_buf_8
 export CTS_SRAM_LEAD = 0.15
+# Free flops whose leaf arrives earlier than the gated flops' mean by more
+# than the tolerance get a buffer in front, in up to this many passes.
+export CTS_FREE_DELAY_BUF = sg13g2_buf_4
+export CTS_FREE_DELAY_TOLERANCE = 0.07
+export CTS_FREE_DELAY_PASSES = 4
 export CTS_TAP_REACH = 900
 # An SRAM buffer whose best tap arrives early gets buffers in front of it,
 # up to the limit, until it is within the tolerance of its target.

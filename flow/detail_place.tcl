@@ -19,6 +19,77 @@ foreach blockage [$block getBlockages] {
 }
 puts "place: $opened channel blockages made soft"
 
+# Split each register-group clock gate into one copy per cluster of flops
+# A gate that drives a whole group gets a subtree of its own below it, and
+# the tree builder hangs the gate on the register tree as if it were a flop,
+# so its group arrives later than the free flops by the gate and the
+# subtree's levels (up to 0.42 ns beyond the latest free flop in run 17's
+# first tree). A copy that drives one leaf's worth of flops stands where a
+# leaf buffer would, so its flops arrive with the free flops' leaves. The
+# clusters come from cutting each group across its longer side, in parts
+# of whole clusters. The SRAM read gates keep their own subtrees, which the
+# clock tree stage builds.
+proc split_cluster {flops size} {
+    if {[llength $flops] <= $size} {
+        return [list $flops]
+    }
+    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{index a b} {
+        expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
+    }} $index] $flops]
+    set count [llength $sorted]
+    set parts [expr {($count + $size - 1) / $size}]
+    set half [expr {($count * ($parts / 2) + $parts / 2) / $parts}]
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
+        [split_cluster [lrange $sorted $half end] $size]]
+}
+
+set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+set copies 0
+set split 0
+foreach gate [$block getInsts] {
+    if {[$gate getMaster] ne $gate_master || [string match *u_rdata_gate* [$gate getName]]} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set flops {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            lappend flops [$iterm getInst]
+        }
+    }
+    set clusters [split_cluster $flops $::env(BUSHLARK_GATE_CLUSTER)]
+    if {[llength $clusters] < 2} continue
+    incr split
+    set number 0
+    foreach cluster $clusters {
+        if {$number == 0} {
+            set copy $gate
+        } else {
+            set copy [odb::dbInst_create $block $gate_master [$gate getName]_copy$number]
+            foreach pin {CLK GATE SCE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block [$output getName]_copy$number]
+            $net setSigType CLOCK
+            [$copy findITerm GCLK] connect $net
+            foreach flop $cluster {
+                set pin [$flop findITerm CLK]
+                $pin disconnect
+                $pin connect $net
+            }
+            incr copies
+        }
+        set xs [lmap flop $cluster {lindex [$flop getLocation] 0}]
+        set ys [lmap flop $cluster {lindex [$flop getLocation] 1}]
+        $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+        $copy setPlacementStatus PLACED
+        incr number
+    }
+}
+puts "place: $split clock gates split into $copies more copies of at most $::env(BUSHLARK_GATE_CLUSTER) flops each"
+
 # Buffer long and heavily loaded nets
 estimate_parasitics -placement
 repair_design
