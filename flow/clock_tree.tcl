@@ -422,7 +422,7 @@ proc report_gated_groups {gates} {
 # Delay the free flops' leaves to the gated flops' arrival
 # Each copy of a register-group gate drives a leaf's worth of flops and sits
 # in a leaf cluster of the register tree, so its flops arrive later than the
-# free flops by the gate's delay: 0.2 to 0.55 ns in run 17's trial tree, with
+# free flops by the gate's delay: 0.2 to 0.55 ns in a trial tree of release 2.0's netlist, with
 # the gated flops within 0.1 ns of each other. Each leaf net that drives
 # only free core flops gets a buffer in front of those flops for as long as
 # its flops' mean is short of the gated flops' mean by more than the

@@ -23,9 +23,11 @@ puts "place: $opened channel blockages made soft"
 # A gate that drives a whole group gets a subtree of its own below it, and
 # the tree builder hangs the gate on the register tree as if it were a flop,
 # so its group arrives later than the free flops by the gate and the
-# subtree's levels (up to 0.42 ns beyond the latest free flop in run 17's
-# first tree). A copy that drives one leaf's worth of flops stands where a
-# leaf buffer would, so its flops arrive with the free flops' leaves. The
+# subtree's levels (up to 0.42 ns beyond the latest free flop in a trial
+# tree of release 2.0's netlist). A copy that drives one leaf's worth of
+# flops stands where a leaf buffer would, so all gated flops arrive within a
+# narrow band, one gate delay after the free flops' leaves, which the clock
+# tree stage then delays to match. The
 # clusters come from cutting each group across its longer side, in parts
 # of whole clusters. The SRAM read gates keep their own subtrees, which the
 # clock tree stage builds.
