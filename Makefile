@@ -22,6 +22,7 @@ function-ci:
 # Unit benches
 unit:
 	python3 tb/unit/irq_reset_check.py
+	python3 tb/unit/gate_duty_check.py
 
 # Reference model and cases
 cases:

@@ -116,6 +116,32 @@ foreach clock {core_clk ifc_clk} {
     }
 }
 
+# List the register clock pins below a clock gate, through buffers and inverters
+proc gated_pins {pin} {
+    set pins {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^sg13g2_(buf|inv)} [get_property $cell ref_name]]} {
+            foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+                lappend pins {*}[gated_pins $output]
+            }
+        } elseif {[get_property $load is_register_clock]} {
+            lappend pins $load
+        }
+    }
+    return $pins
+}
+
+# Write each clock gate's clock pin and the flops behind it
+foreach gate [get_cells -quiet -hierarchical -filter "ref_name == sg13g2_slgcp_1"] {
+    set name [get_full_name $gate]
+    set pin [get_pins $name/CLK]
+    puts $out "gate $name [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]"
+    foreach flop_pin [gated_pins [get_pins $name/GCLK]] {
+        puts $out "gated $name [get_full_name [get_cells -of_objects $flop_pin]]"
+    }
+}
+
 # Write each SRAM clock pin and the registers it exchanges data with
 # The registers are those that drive its address, data and enables, and
 # those that capture its read data.

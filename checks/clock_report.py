@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import statistics
 import subprocess
 import sys
@@ -84,6 +85,7 @@ def run_corner(corner):
 def read_arrivals(path):
     pads, flops, srams, links, bad = {}, {domain: {} for domain in DOMAINS}, [], {}, []
     drivers = {domain: [] for domain in DOMAINS}
+    gates, gated = {}, {}
     for number, line in enumerate(open(path), 1):
         fields = line.split()
         try:
@@ -97,11 +99,20 @@ def read_arrivals(path):
                 srams.append((fields[1], fields[2], float(fields[3]), float(fields[4]), int(fields[5])))
             elif fields[0] == "link" and len(fields) == 3:
                 links.setdefault(fields[1], []).append(fields[2])
+            elif fields[0] == "gate" and len(fields) == 4:
+                gates[fields[1]] = (float(fields[2]), float(fields[3]))
+            elif fields[0] == "gated" and len(fields) == 3:
+                gated.setdefault(fields[1], []).append(fields[2])
             else:
                 bad.append(number)
         except (IndexError, KeyError, ValueError):
             bad.append(number)
-    return pads, flops, srams, links, drivers, bad
+    return pads, flops, srams, links, drivers, gates, gated, bad
+
+
+def group_name(gate):
+    name = re.sub(r"_copy\d+$", "", gate.rsplit(".u_icg", 1)[0])
+    return re.sub(r"g_row\\?\[\d+\\?\]", "g_row[*]", name)
 
 
 def verdict(insertion, skew):
@@ -147,6 +158,7 @@ if not check("inputs", not missing, "no file %s" % " ".join(missing) if missing 
 os.makedirs(args.work, exist_ok=True)
 domain_rows = []
 sram_rows = []
+group_rows = []
 
 for corner in args.corners:
     # Time the clock network at this corner
@@ -154,7 +166,7 @@ for corner in args.corners:
     arrivals, unannotated = run_corner(corner)
     if arrivals is None:
         continue
-    pads, flops, srams, links, drivers, bad = read_arrivals(arrivals)
+    pads, flops, srams, links, drivers, gates, gated, bad = read_arrivals(arrivals)
     check("%s arrivals read" % corner, not bad and set(pads) == set(DOMAINS),
           "unparsed lines %s" % bad[:5] if bad else "pads %s" % " ".join(sorted(pads)))
     check("%s sinks found" % corner, all(flops[d] for d in DOMAINS) and len(srams) == SRAM_COUNT,
@@ -194,6 +206,30 @@ for corner in args.corners:
                   skew, len(sinks) - sram_count, sram_count, SKEW_LIMIT_NS), limit=True)
         domain_rows.append((corner, domain, len(sinks), earliest, latest,
                             statistics.mean(late for _, late in sinks), skew, verdict(latest, skew)))
+
+    # Compare each gated group's flops with the free flops of the core clock
+    groups = {}
+    for gate, names in gated.items():
+        group = groups.setdefault(group_name(gate), {"gates": [], "flops": []})
+        group["gates"].append(gates.get(gate))
+        group["flops"] += [flops["core_clk"].get(name) for name in names]
+    empty = [gate for gate in gates if gate not in gated]
+    lost = [name for group in groups.values() for name in group["flops"] if name is None]
+    check("%s gated groups" % corner, gates and not empty and not lost and all(None not in group["gates"] for group in groups.values()),
+          "%d gates in %d groups" % (len(gates), len(groups)) if gates and not empty and not lost else
+          "%d gates without flops, %d gated flops not on core_clk" % (len(empty), len(lost)))
+    behind = {name for names in gated.values() for name in names}
+    free = [times for name, times in flops["core_clk"].items() if name not in behind and name not in gates]
+    for group, members in sorted(groups.items()):
+        if None in members["gates"] or None in members["flops"]:
+            continue
+        group_rows.append((corner, group, len(members["gates"]), len(members["flops"]),
+                           max(late for _, late in members["gates"]),
+                           min(early for early, _, _ in members["flops"]), max(late for _, late, _ in members["flops"]),
+                           statistics.mean(late for _, late, _ in members["flops"])))
+    if free:
+        group_rows.append((corner, "free flops", 0, len(free), float("nan"), min(early for early, _, _ in free),
+                           max(late for _, late, _ in free), statistics.mean(late for _, late, _ in free)))
 
     # Measure each SRAM against the registers it exchanges data with
     for clock, pin, early, late, _ in sorted(srams, key=lambda sram: sram[1]):
@@ -236,6 +272,15 @@ if domain_rows or sram_rows:
     ]
     for row in sram_rows:
         lines.append("%-8s %-22s %-9s %9d %12.3f %10.3f %8.3f  %s" % row)
+    lines += [
+        "",
+        "Gated groups of core_clk, each gate with its copies beside the flops that no gate clocks",
+        "Gate pin is the latest arrival at the gates' clock pins, against which their enables are timed.",
+        "%-8s %-50s %6s %6s %9s %12s %10s %8s" % ("corner", "group", "gates", "flops", "gate pin",
+                                                 "earliest ns", "latest ns", "mean ns"),
+    ]
+    for row in group_rows:
+        lines.append(("%-8s %-50s %6d %6d %9.3f %12.3f %10.3f %8.3f" % row).replace("      nan", "        -"))
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     with open(args.out, "w") as out:
         out.write("\n".join(lines) + "\n")

@@ -259,3 +259,92 @@ which release 1.3 extended for the change.
      - Bench runs ``reset_core`` and ``reset_ifc`` (reset between the
        first and second edges after byte 9, while the last record waits,
        and while it is partly read).
+
+Release 2.0, clock gating
+-------------------------
+
+The plan's section "Clock gating" was reviewed once against the
+requirements, with the RTL of release 2.0 and a trial clock tree on its
+netlist, by working concrete cases through it: the enable timing at a gate,
+skew with gated branches, reset and the first cycle after it, scan shift and
+capture, the workload's idle phases and the power estimate. The reset, scan
+and function cases raised no fault. The RTL of releases 1.3 and 2.0 was
+simulated side by side in all twelve bench runs and every register
+downstream of a gate held the same value on every cycle. The unit bench of
+the picture interrupt and the resets added finding G7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - G1
+     - high
+     - With one gate for each group, the tree builder hung each gate on the
+       register tree as a sink and built its subtree below it. At the slow
+       corner the fill gate's 408 flops arrived at 2.82 to 2.97 ns and the
+       free flops at 2.20 to 2.55 ns, a core skew of 0.775 ns against
+       0.6 ns. Moving taps between the gated and free branches did not
+       converge.
+     - The placement stage splits each register-group gate into copies of
+       at most 8 flops, so every gated flop sits one gate delay below a
+       leaf. The clock tree stage delays the free core flops' leaves by a
+       buffer until they are within 0.07 ns of the gated flops' mean, and
+       reports each group's arrivals beside the free flops'.
+     - Gated-groups table of the clock report and the core skew at every
+       corner on the final database.
+   * - G2
+     - medium
+     - In the same trial, with the gated flops late, the scan data path
+       from the window pixel registers into the half-pixel row store missed
+       hold by 0.236 ns at the slow corner in shift mode.
+     - The balancing of G1 removes the cause. The flow's hold repair after
+       the tree reads constraints that leave the scan pins free, so it
+       repairs the shift paths too.
+     - Hold items of the sign-off run in both modes at every corner, and
+       the hold-buffer share check.
+   * - G3
+     - medium
+     - An enable that is open on more cycles than its group loads changes
+       nothing that the testbench, the mutants or equivalence see, because
+       each group's load condition stays inside its process. Nine groups
+       have no other condition, so a too-wide enable would only cost power.
+     - The plan states that a gate open beyond its enable changes only
+       power. A unit check measures every gate's open duty over the
+       workload run and compares it with the plan's table.
+     - ``tb/unit/gate_duty_check.py`` in ``make unit``.
+   * - G4
+     - low
+     - The estimate of 50 mW saved left out the gates' own clock pins, the
+       enable logic and the tree's change. Worked through again with those,
+       the saving is 36 to 46 mW, or 81 to 91 mW drawn.
+     - The power baseline's record gives that range beside the first
+       estimate.
+     - Power of the release run at the typical corner.
+   * - G5
+     - low
+     - The word gate of the window alignment is open on 65.9% of the
+       workload's cycles, above the plan's rule of 60%.
+     - The plan names it as the one exception: its 384 flops hold on a
+       third of the cycles, which saves more clock power than the gate
+       costs.
+     - Gate duty check (the table's figure).
+   * - G6
+     - low
+     - The list of surviving mutants in the README named release 1.3's
+       numbers, while the gating moved the mutant numbering.
+     - The README names the survivors of release 2.0 (6, 15 and 96).
+     - Mutants item of the sign-off run.
+   * - G7
+     - low
+     - Three assertions in the RTL (the tag order in ``obmc_decide``, the
+       transform end in ``intra_unit`` and the queue count in
+       ``search_control``) have no reset qualifier, so with random initial
+       values they fire before the first reset. They date from release
+       1.2, and the top-level bench starts from reset.
+     - None in this release. The unit benches build without assertions.
+     - Open, listed in the README.

@@ -597,7 +597,9 @@ a clock gate, besides the eight SRAM read registers. Each gate is an
 instance of ``clock_gate``, an ``sg13g2_slgcp_1`` whose test enable is
 ``scan_en``. A group is a bus or array that loads under one condition. It
 gets a gate when it is wide (28 flops or more) and its gate would be open on
-fewer than 60% of the workload's cycles. Run 16 measured the load duty of
+fewer than 60% of the workload's cycles. The alignment stage's word
+registers are the one exception, at 65.9%, because their 384 flops hold on
+a third of the cycles, which saves more clock power than the gate costs. Run 16 measured the load duty of
 every group (``runs/run16_power_baseline.rst``) and estimates 50 mW saved by
 the gates below, before the gates' own power and the tree above them.
 
@@ -768,16 +770,27 @@ scan flop or a decode of scan flops, so the pattern sets it: a group whose
 enable is 0 holds its shifted value through the capture edge. The eight
 chains and their pins are unchanged.
 
-Clock tree. Before the tree is built, each gate is moved to the centre of
-its registers. The tree builder then builds each gate's subtree and hangs
-the gate on the register tree as a sink whose insertion delay is its
-subtree's, which puts the gated flops near the free ones. A gate adds about
-0.2 ns at the slow corner between its clock pin and its leaf buffers, which
-the builder takes from the register tree's levels above the gate. The
-stage reports each gated group's arrivals beside the free flops', and the
-clock report does so on the final database. Release 1.3's core skew was
-0.567 ns at the slow corner against 0.6 ns, so the gated groups must land
-within the free flops' spread.
+Clock tree. A gate that drives a whole group needs a subtree of its own,
+and the tree builder hangs such a gate on the register tree as a sink, so
+its group arrives late by the gate and the subtree's levels. In a trial on
+this netlist the fill gate's flops arrived 0.4 ns after the latest free flop
+at the slow corner. The placement stage therefore splits each register-group
+gate into copies that drive at most 8 flops each, which is a leaf's worth,
+by cutting the group across its longer side. Every copy shares the gate's
+enable and stands where a leaf buffer would. The clock tree stage moves
+every gate and copy to the centre of its flops, builds the tree, and then
+puts a buffer in front of each leaf of free core flops whose arrival is
+short of the gated flops' mean by more than 0.07 ns. That takes the gate's
+delay, about 0.3 ns at the slow corner, out of the skew and adds it to the
+insertion. The SRAM read gates keep their own subtrees as in release 1.3.
+The stage reports each gated group's arrivals beside the free flops', and
+the clock report does so on the final database at every corner.
+
+Check. ``tb/unit/gate_duty_check.py`` (in ``make unit``) measures each
+gate's open duty over the workload run on the RTL and compares it with the
+table above, within a quarter of each figure (at least 0.1 and at most one
+percentage point). It is the test that sees an enable that is open too
+often, which changes only power.
 
 Power
 -----

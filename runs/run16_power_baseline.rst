@@ -325,6 +325,12 @@ the data power that the registers keep.
      - 6,208
      - 50.0
 
+Worked through again with what the first estimate leaves out, the gates'
+clock pins (about 780 gates once each is split into copies of at most 8
+flops for the tree), the enable logic, the free flops' delay buffers and the
+tree above the gates, the saving comes to 36 to 46 mW, or 81 to 91 mW
+drawn, against the goal of at most 108 mW. The release run measures it.
+
 The plan's section "Clock gating" lists each gate with its enable. Groups
 left ungated are the interface domain (its registers either sit on the
 pixel port's short tree or load on most ``ifc_clk`` cycles), the
