@@ -464,14 +464,15 @@ proc delay_free_leaves {block gates passes} {
             set arrival [mean [clock_pin_arrivals $flops]]
             if {$target - $arrival <= $::env(CTS_FREE_DELAY_TOLERANCE)} continue
             lassign [$driver getLocation] x y
-            set name free_delay_$count
             set pins {}
             foreach flop $flops {
                 lappend pins [get_pins $flop/CLK]
             }
+
+            # Find the new net through a flop, since insert_buffer appends a number to both names
             insert_buffer -buffer_cell $::env(CTS_FREE_DELAY_BUF) -load_pins $pins \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name ${name}_net
-            [[[$block findInst $name] findITerm X] getNet] setSigType CLOCK
+                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name free_delay_ -net_name free_delay_net_
+            [[[$block findInst [lindex $flops 0]] findITerm CLK] getNet] setSigType CLOCK
             incr count
             incr inserted
         }
