@@ -422,11 +422,14 @@ proc report_gated_groups {gates} {
 # Delay the free flops' leaves to the gated flops' arrival
 # Each copy of a register-group gate drives a leaf's worth of flops and sits
 # in a leaf cluster of the register tree, so its flops arrive later than the
-# free flops by the gate's delay: 0.2 to 0.55 ns in a trial tree of release 2.0's netlist, with
-# the gated flops within 0.1 ns of each other. Each leaf net that drives
-# only free core flops gets a buffer in front of those flops for as long as
-# its flops' mean is short of the gated flops' mean by more than the
-# tolerance, in passes with a new estimate each.
+# free flops by the gate's delay: 0.2 to 0.55 ns in a trial tree of release
+# 2.0's netlist, with the gated flops within 0.1 ns of each other. Each
+# register-tree net that drives free core flops gets a buffer in front of
+# those flops for as long as their mean is short of the gated flops' mean by
+# more than the tolerance, in passes with a new estimate each. Nets above
+# the leaves count too, since the builder hangs a few flops on them, as do
+# leaves that also drive a gate or a buffer, whose other loads keep their
+# timing.
 proc delay_free_leaves {block gates passes} {
     set gated [dict create]
     set gated_arrivals {}
@@ -446,7 +449,6 @@ proc delay_free_leaves {block gates passes} {
             if {[$net getSigType] ne "CLOCK"} continue
             set driver {}
             set flops {}
-            set other 0
             foreach iterm [$net getITerms] {
                 if {[$iterm isOutputSignal]} {
                     set driver [$iterm getInst]
@@ -454,11 +456,9 @@ proc delay_free_leaves {block gates passes} {
                     && ![dict exists $gated [[$iterm getInst] getName]]
                     && [[$iterm getInst] getMaster] ne [[ord::get_db] findMaster sg13g2_slgcp_1]} {
                     lappend flops [[$iterm getInst] getName]
-                } else {
-                    incr other
                 }
             }
-            if {$driver eq "" || $other || ![llength $flops]} continue
+            if {$driver eq "" || ![llength $flops]} continue
             if {![string match clkbuf* [$driver getName]] && ![string match free_delay_* [$driver getName]]} continue
             if {![string match *core_clk* [$net getName]] && ![string match free_delay_* [$net getName]]} continue
             set arrival [mean [clock_pin_arrivals $flops]]
