@@ -185,6 +185,71 @@ foreach sram $srams {
     puts "cts: [$gate getName] drives [llength $sinks] registers through a root and $leaves leaf buffers, [llength $buffers] builder buffers removed"
 }
 
+# Drive each register-group gate's flops through one buffer
+# The builder gives every gate copy a root and two leaf buffers of the
+# largest size for its 8 flops, 2,385 buffers in all in run 17's first tree,
+# which crowded the alignment rows beside the window channels. One buffer
+# at the flops' centre keeps their slew and adds one level below the gate.
+set gate_leaf_master [[ord::get_db] findMaster $::env(CTS_GATE_LEAF_BUF)]
+set gate_leaves 0
+set gate_buffers_removed 0
+foreach gate $clock_gates {
+    if {[string match *u_rdata_gate* [$gate getName]]} continue
+    set gate_net [[$gate findITerm GCLK] getNet]
+
+    # Collect the flops and the builder's buffers below the gate
+    set sinks {}
+    set buffers {}
+    set nets [list $gate_net]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set load [$iterm getInst]
+            if {[string match clkbuf* [$load getName]]} {
+                lappend buffers $load
+                lappend nets [[$load findITerm X] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+
+    # Remove the builder's buffers
+    foreach buffer $buffers {
+        set output [[$buffer findITerm X] getNet]
+        foreach iterm $sinks {
+            if {[$iterm getNet] eq $output} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+    }
+    incr gate_buffers_removed [llength $buffers]
+
+    # Add the leaf buffer at the flops' centre
+    set leaf [odb::dbInst_create $block $gate_leaf_master gate_clock_leaf_$gate_leaves]
+    set leaf_net [odb::dbNet_create $block gate_clock_leaf_${gate_leaves}_net]
+    $leaf_net setSigType CLOCK
+    [$leaf findITerm A] connect $gate_net
+    [$leaf findITerm X] connect $leaf_net
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [[$iterm getInst] getLocation] x y
+        $iterm disconnect
+        $iterm connect $leaf_net
+        incr sum_x $x
+        incr sum_y $y
+    }
+    $leaf setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+    $leaf setPlacementStatus PLACED
+    incr gate_leaves
+}
+puts "cts: $gate_leaves register-group gates drive their flops through one buffer each, $gate_buffers_removed builder buffers removed"
+
 # Move the read clock gates and the SRAMs onto the register tree
 # The tree builder gives the read clock gates a short tree of their own, which
 # puts the read registers and the SRAMs well ahead of the other flops.
@@ -539,7 +604,8 @@ proc report_clock_figures {block} {
     set buffers 0
     foreach inst [$block getInsts] {
         if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]
-            || [string match read_clock_* [$inst getName]] || [string match free_delay_* [$inst getName]]} {
+            || [string match read_clock_* [$inst getName]] || [string match free_delay_* [$inst getName]]
+            || [string match gate_clock_leaf_* [$inst getName]]} {
             incr buffers
         }
     }

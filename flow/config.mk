@@ -106,6 +106,8 @@ export CTS_BUF_DISTANCE = 200
 export CTS_BUF_LIST = sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export CTS_ROOT_BUF = sg13g2_buf_16
 export CTS_SRAM_BUF = sg13g2_buf_8
+# One buffer below each register-group gate copy, for its 8 flops
+export CTS_GATE_LEAF_BUF = sg13g2_buf_4
 export CTS_SRAM_LEAD = 0.15
 # Free flops whose leaf arrives earlier than the gated flops' mean by more
 # than the tolerance get a buffer in front, in up to this many passes.
