@@ -89,7 +89,11 @@ restore_diodes $diodes
 detailed_placement
 check_placement -verbose
 file delete -force $congestion
-global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+# Stop on a failed route, since the GUI session that the map needs stays open after an error
+if {[catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion} message]} {
+    puts "groute: incremental route failed: $message"
+    exit 1
+}
 set overflow_after [read_overflow $congestion]
 puts "groute: overflow $overflow_after after repair"
 
