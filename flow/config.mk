@@ -74,6 +74,8 @@ export BUSHLARK_RESULT_REGION_WIDTH = 150
 export BUSHLARK_RESULT_REGION_HEIGHT = 100
 # Flops behind one copy of a register-group clock gate, a leaf's worth
 export BUSHLARK_GATE_CLUSTER = 8
+# and within this span (um) on each side, since a copy drives them through one buffer
+export BUSHLARK_GATE_CLUSTER_SPAN = 80
 # Rows east of the window channels for the window alignment and the search
 # control's window registers
 export BUSHLARK_ALIGN_REGION_WIDTH = 250

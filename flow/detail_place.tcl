@@ -29,24 +29,41 @@ puts "place: $opened channel blockages made soft"
 # narrow band, one gate delay after the free flops' leaves, which the clock
 # tree stage then delays to match. The
 # clusters come from cutting each group across its longer side, in parts
-# of whole clusters. The SRAM read gates keep their own subtrees, which the
+# of whole clusters, and a cluster wider than the span is cut again at
+# its largest gap. The SRAM read gates keep their own subtrees, which the
 # clock tree stage builds.
-proc split_cluster {flops size} {
-    if {[llength $flops] <= $size} {
-        return [list $flops]
-    }
+proc split_cluster {flops size span} {
     set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
     set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
-    set index [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
-        >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $flops] <= $size && max($width, $height) <= $span} {
+        return [list $flops]
+    }
+    set index [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -command [list apply {{index a b} {
         expr {[lindex [$a getLocation] $index] - [lindex [$b getLocation] $index]}
     }} $index] $flops]
     set count [llength $sorted]
-    set parts [expr {($count + $size - 1) / $size}]
-    set half [expr {($count * ($parts / 2) + $parts / 2) / $parts}]
-    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size] \
-        [split_cluster [lrange $sorted $half end] $size]]
+
+    # Cut a small cluster that is too wide at its largest gap
+    if {$count <= $size} {
+        set half 1
+        set gap -1
+        for {set next 1} {$next < $count} {incr next} {
+            set step [expr {[lindex [[lindex $sorted $next] getLocation] $index]
+                - [lindex [[lindex $sorted [expr {$next - 1}]] getLocation] $index]}]
+            if {$step > $gap} {
+                set gap $step
+                set half $next
+            }
+        }
+    } else {
+        set parts [expr {($count + $size - 1) / $size}]
+        set half [expr {($count * ($parts / 2) + $parts / 2) / $parts}]
+    }
+    return [concat [split_cluster [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [split_cluster [lrange $sorted $half end] $size $span]]
 }
 
 set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
@@ -61,7 +78,7 @@ foreach gate [$block getInsts] {
             lappend flops [$iterm getInst]
         }
     }
-    set clusters [split_cluster $flops $::env(BUSHLARK_GATE_CLUSTER)]
+    set clusters [split_cluster $flops $::env(BUSHLARK_GATE_CLUSTER) [ord::microns_to_dbu $::env(BUSHLARK_GATE_CLUSTER_SPAN)]]
     if {[llength $clusters] < 2} continue
     incr split
     set number 0
@@ -90,7 +107,7 @@ foreach gate [$block getInsts] {
         incr number
     }
 }
-puts "place: $split clock gates split into $copies more copies of at most $::env(BUSHLARK_GATE_CLUSTER) flops each"
+puts "place: $split clock gates split into $copies more copies of at most $::env(BUSHLARK_GATE_CLUSTER) flops within $::env(BUSHLARK_GATE_CLUSTER_SPAN) um each"
 
 # Buffer long and heavily loaded nets
 estimate_parasitics -placement
