@@ -78,7 +78,7 @@ export BUSHLARK_GATE_CLUSTER = 8
 export BUSHLARK_GATE_CLUSTER_SPAN = 80
 # Rows east of the window channels for the window alignment and the search
 # control's window registers
-export BUSHLARK_ALIGN_REGION_WIDTH = 250
+export BUSHLARK_ALIGN_REGION_WIDTH = 300
 export BUSHLARK_MOUTH_CELLS = u_core.u_search.u_align.* u_core.u_search.u_control.win_*
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 0
