@@ -561,8 +561,12 @@ both mouths, each from 30 um inside the column's edge to 30 um outside it
 
 The interface logic, the parser and the loaders sit in the north-west corner
 above the column, near the pixel pads. The search array stands east of the
-window and current pairs, with ``window_align`` at the east mouths. The
-decision units and the record builder lie towards the east pads. The
+window and current pairs, with ``window_align`` at the east mouths. Its
+cells and the search control's window registers are fixed, in their placed
+order, in rows 300 um wide east of the window channels before the rest is
+placed. Release 2.0 widened those rows from 250 um, because the gate copies
+and the delay buffers of the clock tree crowded them and the global route
+overflowed there. The decision units and the record builder lie towards the east pads. The
 interface domain's result-side registers (``result_port``, the read side of
 the result FIFO, the interrupt and reset synchronizers) are fixed before
 global placement in the rows of an area 150 um wide and 100 um deep in the

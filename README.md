@@ -229,9 +229,11 @@ together with OpenROAD-flow-scripts, OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
 
 - Test command (CI): `make ci`. It runs the testbench, mutants and coverage
-  through `signoff`, the model's self-check, a regeneration of the test
-  cases, and the flow from synthesis to detailed placement with the
-  floorplan check and an early sign-off run on the placed database.
+  through `signoff`, the unit benches (`make unit`: the picture interrupt
+  and resets, and each clock gate's duty against the plan), the model's
+  self-check, a regeneration of the test cases, and the flow from synthesis
+  to detailed placement with the floorplan check and an early sign-off run
+  on the placed database. A clean checkout took 14 minutes on 7 threads.
 - `make bench` runs only the testbench.
 - `make place` builds the placed database in `build/flow/`, `make cts` the
   clock trees, `make groute` the global route, and `make route` and
@@ -258,7 +260,7 @@ failure. A missing input fails.
 | --- | --- |
 | `python3 checks/scan_shift.py` | every link of the eight scan chains in the final netlist, then a shift of two patterns through all chains in Verilator with `test_mode` and `scan_en` at 1 |
 | `python3 checks/xprop_reset.py` | a four-state Icarus simulation of the RTL and the synthesized netlist in which `pix_ready`, `res_valid`, `irq` and valid `res_data` are never X or Z after reset |
-| `python3 checks/clock_report.py` | clock insertion and skew per domain and per SRAM at three corners from extracted parasitics; writes the hand-off clock report |
+| `python3 checks/clock_report.py` | clock insertion and skew per domain and per SRAM at three corners from extracted parasitics, and each gated group's arrivals beside the free flops'; writes the hand-off clock report |
 | `openroad -no_init -exit -python checks/hold_share.py` | the hold buffers' share of the cell area, against 8%, with the buffers counted by database difference at each stage that repairs hold |
 | `openroad -no_init -exit -python checks/signal_layers.py` | no routed wire or via of a signal or clock net above Metal5; lists the ports' pin layers. It stands in for `signoff`'s `top_layer` item, which also counts the ports on their bond pads |
 | `openroad -no_init -exit -python flow/diode_join.py` | each SRAM antenna diode joins the pin it protects on Metal2 or below, traced through the routed wires |
@@ -276,7 +278,7 @@ flow writes several gigabytes there.
 | --- | --- |
 | `doc/` | the plan, the interface specification, integration notes and the design review |
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the top-level testbench and a unit check of the decision path |
+| `tb/` | the top-level testbench and the unit benches |
 | `model/` | the reference model |
 | `tests/` | the case generator, the model's self-check, and the generated cases |
 | `constraints/` | sign-off SDC by mode |
