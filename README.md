@@ -32,8 +32,14 @@ Since release 1.3, ECO 1's change is part of the RTL and the testbench, and
 `make signoff` builds a single configuration, `bushlark`, from that RTL. The
 next release, 2.0, is to draw at most 108 mW at the workload (the
 specification's `power_mw` goal, 15% below release 1.3's 127.0 mW) through
-clock gating. No layout of the current RTL has been built yet, so the
-figures below are those of releases 1.3 and 1.2, and `signoff/pending`
+clock gating. The RTL carries 52 clock gates (the plan's section "Clock
+gating"), and the unit benches check the picture interrupt, the resets and
+each gate's duty. Run 17 (`runs/run17_clock_tree.rst`) built the gated
+clock tree to the diode-joins stage: core skew 0.251 ns at the clock tree
+stage's estimate, no global-route overflow, 0 detailed-route violations,
+and 30 SRAM diodes joined only above Metal2 (14 in release 1.3). No final
+database of release 2.0 exists yet, so the power goal is not measured and
+the figures below are those of releases 1.3 and 1.2, and `signoff/pending`
 lists the misses of release 1.3's base configuration.
 
 ## Targets and results
