@@ -1,13 +1,12 @@
 Run 17: release 2.0, clock gating
 =================================
 
-Run 17 builds release 2.0 from an empty build folder: the RTL with ECO 1
-folded in and 52 register-group clock gates, each split into copies for the
-clock tree. The flow of commit 44fa866, with the alignment rows widened to
-300 um as commit 5b5ba11 sets them, ran from synthesis to GDS and views on
-7 threads; the make stamps are by content, so the checkout's later commits,
-which change only documents, left every stage as built. ``make signoff``
-then ran ``signoff`` and the own checks on the final database.
+Run 17 is the first build of release 2.0: the RTL with ECO 1 folded in and
+52 register-group clock gates, each split into copies for the clock tree.
+The clock tree was built five times on this netlist; the fifth build ran
+from an empty build folder on 7 threads, with the flow of commit 44fa866 and
+the alignment rows widened to 300 um as commit 5b5ba11 sets them (the make
+stamps are by content). It stopped during the ECO stage.
 
 Clock tree
 ----------
@@ -47,7 +46,7 @@ stage's estimate (slow corner) and at global route:
      - 0.328 ns, 689 delay buffers, 2,742 clock buffers
      - overflow 0, then 21 after repair; setup -3.345 ns on the alignment
        stage's nets
-   * - 5 (release)
+   * - 5
      - the same tree, alignment rows 300 um wide instead of 250 (1,008 copies)
      - 0.251 ns, 2,763 clock buffers
      - overflow 0 before and after repair; setup -0.263 ns, TNS -0.907 ns
