@@ -248,7 +248,9 @@ Scan test
 ---------
 
 Scan shift uses eight chains, which enter on ``pix_data[7:0]`` and leave on
-``res_data[7:0]``. The SRAMs are not scanned.
+``res_data[7:0]``. The SRAMs are not scanned. The lengths are release 1.3's:
+chains 0, 3, 6 and 7 as run 15's record gives them, and the other four, to
+which release 1.3's ECO added no flop, as in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -262,7 +264,7 @@ Scan shift uses eight chains, which enter on ``pix_data[7:0]`` and leave on
      - ``ifc_clk``
      - ``pix_data[0]``
      - ``res_data[0]``
-     - 325
+     - 327
    * - 1
      - ``core_clk``
      - ``pix_data[1]``
@@ -277,7 +279,7 @@ Scan shift uses eight chains, which enter on ``pix_data[7:0]`` and leave on
      - ``core_clk``
      - ``pix_data[3]``
      - ``res_data[3]``
-     - 1,260
+     - 1,261
    * - 4
      - ``core_clk``
      - ``pix_data[4]``
@@ -292,17 +294,17 @@ Scan shift uses eight chains, which enter on ``pix_data[7:0]`` and leave on
      - ``core_clk``
      - ``pix_data[6]``
      - ``res_data[6]``
-     - 1,260
+     - 1,264
    * - 7
      - ``core_clk``
      - ``pix_data[7]``
      - ``res_data[7]``
-     - 1,264
+     - 1,266
 
 To shift, set ``test_mode`` and ``scan_en`` to 1 and hold both reset pins at
 1. With ``test_mode`` at 1 the reset synchronizers are bypassed, so a reset
 pin at 0 clears the flops at once. Run both clock pads at 20 MHz from one
-source. A full load takes 1,265 shifts, the length of chain 1.
+source. A full load takes 1,266 shifts, the length of chain 7.
 
 The shift mode was signed off with the tester's inputs (``pix_data``,
 ``pix_valid``, ``res_ready``) changing at most 32.5 ns and at least 2.0 ns

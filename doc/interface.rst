@@ -130,6 +130,9 @@ header. Bits 15:12 of the header give the type, and the type fixes the length.
      - 1
      -
 
+Bits 11:0 of a data header and bits 11:2 of an interrupt clear header are
+ignored.
+
 Pixel words carry two horizontally adjacent pixels: bits 7:0 hold the left
 pixel (even column) and bits 15:8 the right pixel.
 
@@ -222,10 +225,11 @@ back. Each configuration packet is first written to the pending set as soon
 as the chip reads it, and a later packet overwrites an earlier one that is
 still pending. The pending set becomes the active set at the next picture
 start, once every record of the earlier macroblocks has been built. A picture
-start is the first data packet after reset or after the last macroblock
-``(width-1, height-1)`` of a picture. Every macroblock of a picture is
-therefore searched and decided with one active set, and a configuration
-packet sent in the middle of a picture never stops the port. Both sets take
+start is the first type 3 packet after reset or after the last macroblock
+``(width-1, height-1)`` of a picture. A mismatched packet is not one. Every
+macroblock of a picture is therefore searched and decided with one active
+set, and a configuration packet sent in the middle of a picture never stops
+the port. Both sets take
 their reset values on either reset.
 
 .. list-table::
@@ -280,9 +284,12 @@ The interrupt causes are two sticky bits, ``picture`` and ``error``, cleared by
 reset and by the interrupt clear packet. ``irq`` is 1 while
 ``(picture and irq_en_picture) or (error and irq_en_error)`` holds, using the
 active enables. The picture cause is set once the host has the whole
-picture, as the next section describes. A cause that is set and cleared by
-packets that arrive at once may leave ``irq`` high or low for the clear; the
-order is free.
+picture, as the next section describes. The error cause is set when the
+chip reads the header of a bad header or of a mismatched data packet, or the
+last word of a configuration packet with a bad size. ``irq`` follows it as it
+follows a clear. Packets act on the causes in the order in which they are
+sent. Only the picture cause, which the result port sets, can meet a clear
+packet in either order, as the next section describes.
 
 Picture interrupt
 -----------------
@@ -307,7 +314,7 @@ record waits, every record of the picture has been built, so every packet
 sent up to the picture's last data packet has been read. An interrupt clear
 packet acts when the chip reads it. A new configuration becomes active when
 the chip reads the header of the next picture's first data packet. ``irq``
-follows a clear or a change of the active ``irq_en_picture`` within four
+follows a clear or a change of the active ``irq_en_picture`` within five
 ``ifc_clk`` cycles of the acceptance of that header. In the cases below, "in
 time" means accepted at least three ``ifc_clk`` cycles before the edge at
 which byte 9 moves, with no unread packet ahead of it, and "late" means
@@ -331,12 +338,13 @@ accepted after that edge, with no unread packet ahead of it.
        picture's, and has no effect on the waiting record. The cause is set
        when byte 9 moves.
    * - A clear packet is read late
-     - It clears the cause. ``irq`` may be 1 for up to two cycles first, and
-       is 0 within four cycles of the clear's acceptance.
+     - It clears the cause. ``irq`` may be 1 for up to three cycles first,
+       and is 0 within five cycles of the clear's acceptance.
    * - A clear packet or the next picture's first header is accepted within
        two ``ifc_clk`` cycles before the edge at which byte 9 moves, or at it
-     - The order is free. The cause may end set or clear, and ``irq`` may be
-       1 for up to two cycles before it settles.
+     - The order is free. After a clear packet the cause may end set or
+       clear, and after a header it ends set. ``irq`` may be 1 for up to two
+       cycles before it settles.
    * - Either reset while the last record waits, or while it is partly read
      - The record is lost, as the Reset section says. The cause is 0 after
        the reset and stays 0, so ``irq`` does not rise for that picture.
@@ -391,10 +399,10 @@ The prediction of pixel ``(c, r)`` with vector ``(hx, hy)`` uses
 Search centre and candidates
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The centre is ``(cx, 0)``. For ``mx = 0``, ``cx = 0``. Otherwise ``cx`` is the
-horizontal part of the left macroblock's integer 16x16 winner (below),
-clamped to -8 to +8. The candidates are the integer vectors with ``dx`` from
-``cx - 15`` to ``cx + 15`` and ``dy`` from -15 to +15.
+The centre is ``(cx, 0)``. For ``mx = 0``, ``cx = 0``. Otherwise ``cx`` is
+``dx``, in whole pixels, of the left macroblock's integer 16x16 winner
+(below), clamped to -8 to +8. The candidates are the integer vectors with
+``dx`` from ``cx - 15`` to ``cx + 15`` and ``dy`` from -15 to +15.
 
 A vector is allowed when ``annex_d`` is 1. When ``annex_d`` is 0 it is allowed
 only if ``-32 <= hx <= 31``, ``-32 <= hy <= 31``, and the pixels that the
@@ -584,8 +592,10 @@ carries ``MV8[k]``. An intra macroblock carries zero vectors.
 Flow control and ordering
 -------------------------
 
-The pixel FIFO holds 16 words. The chip lowers ``pix_ready`` when it cannot
-take more, and in these cases in particular:
+The pixel FIFO holds 16 words. At most 17 accepted words wait unread: 16 in
+the FIFO, counting the one in the pad register, and one in its read register.
+The chip lowers ``pix_ready`` when it cannot take more, and in these cases in
+particular:
 
 - A current-macroblock slot (four are kept) is rewritten only after the
   decision of the macroblock four earlier.
@@ -617,7 +627,9 @@ reset on its own clock, two edges after the later of the two pins rises, and
 learns through a synchronizer that the other domain has left reset too. Until
 both have, ``pix_ready``, ``res_valid`` and ``irq`` stay 0, so no port accepts
 or offers a transfer while the logic behind it is in reset. A reset of one
-pin alone therefore does exactly what a reset of both does.
+pin alone therefore does exactly what a reset of both does. ``pix_ready``
+rises at the fifth ``ifc_clk`` edge after the later pin rises, or at the
+sixth when the pin rises close to an edge.
 
 After either reset the host must send a configuration packet and restart the
 picture at macroblock ``(0, 0)``. Words that it sent before the reset, and a
