@@ -50,6 +50,8 @@ RUNS = [("fourth_edge, core_clk 10 ns", 1,
         ("fourth_edge, core_clk 7.407 ns", 2, ["+scenario=fourth_edge", "+pictures=24"])]
 RUNS += [("window_edges, phase set %d" % shift, 11 + shift, ["+scenario=window_edges", "+phase_shift=%d" % shift])
          for shift in range(8)]
+RUNS += [("window_edges, core_clk 7.410 ns, phase 7.380 ns", 5,
+          ["+scenario=window_edges", "+core_period_ps=7410", "+phase_ps=7380"])]
 RUNS += [("reset_both, seed %d" % seed, seed, ["+scenario=reset_both"]) for seed in (21, 22, 23)]
 RUNS += [("reset_config, seed %d" % seed, seed, ["+scenario=reset_config"]) for seed in (31, 32)]
 

@@ -18,6 +18,10 @@ module irq_reset_tb;
   localparam int MAX_WORDS = 1 << 18;
   localparam int MAX_RECORDS = 1024;
   localparam int WATCH = 40;
+  // irq follows a clear or a change of the active irq_en_picture within
+  // five ifc_clk cycles of the acceptance of that header (interface
+  // specification, section "Picture interrupt")
+  localparam int CLEAR_BOUND = 5;
   localparam int QUIET = 16;
   localparam int WAIT_LIMIT = 40000;
   localparam int FAIL_LIMIT = 10;
@@ -71,7 +75,6 @@ module irq_reset_tb;
   int phase_shift = 0;
   int phase_fixed = 0;
   int need_fourth = 0;
-  int clear_bound = 4;
   int unsigned random_state = 32'h2545_f491;
 
   // Case data
@@ -584,11 +587,11 @@ module irq_reset_tb;
     end
     wait_word(index, accepted);
     if (falls) begin
-      wait_edge(accepted + clear_bound);
+      wait_edge(accepted + CLEAR_BOUND);
       irq_expect = 0;
-      wait_edge(accepted + clear_bound + 1);
+      wait_edge(accepted + CLEAR_BOUND + 1);
       low_from = accepted;
-      while (low_from < accepted + clear_bound && irq_after[low_from]) begin
+      while (low_from < accepted + CLEAR_BOUND && irq_after[low_from]) begin
         low_from++;
       end
       $display("  clear accepted, irq low from edge %0d after it", low_from - accepted);
@@ -702,9 +705,9 @@ module irq_reset_tb;
     irq_expect = 1;
     window_case("clear in time", -3, 0, byte_edge, packet_edge);
     judge(level_over(byte_edge - 8, packet_edge, 1'b1), "irq fell before the clear");
-    judge(level_over(first_level(packet_edge + 1, packet_edge + 4, 1'b0), packet_edge + 4, 1'b0),
-          "irq not low, or not low for good, four edges after the clear");
-    judge(level_over(packet_edge + 4, byte_edge + 2, 1'b0), "irq rose before the third edge after byte 9");
+    judge(level_over(first_level(packet_edge + 1, packet_edge + CLEAR_BOUND, 1'b0), packet_edge + CLEAR_BOUND, 1'b0),
+          "irq not low, or not low for good, five edges after the clear");
+    judge(level_over(packet_edge + CLEAR_BOUND, byte_edge + 2, 1'b0), "irq rose before the third edge after byte 9");
     judge(level_over(byte_edge + 4, byte_edge + WATCH, 1'b1), "the cause was not set by byte 9");
     irq_expect = 1;
 
@@ -717,8 +720,9 @@ module irq_reset_tb;
     bridge_clear(1'b1);
     window_case("clear late", 1, 1, byte_edge, packet_edge);
     judge(level_over(byte_edge - 8, byte_edge + 2, 1'b0), "irq rose before the third edge after byte 9");
-    judge(ones_over(byte_edge + 3, packet_edge + 3) <= 2, "irq high for more than two cycles before the late clear");
-    judge(level_over(packet_edge + 4, byte_edge + WATCH, 1'b0), "irq not low four edges after the late clear");
+    judge(ones_over(byte_edge + 3, packet_edge + CLEAR_BOUND - 1) <= 3,
+          "irq high for more than three cycles before the late clear");
+    judge(level_over(packet_edge + CLEAR_BOUND, byte_edge + WATCH, 1'b0), "irq not low five edges after the late clear");
     irq_expect = 0;
 
     // New enable 0 in time at byte 9 - 3
@@ -739,8 +743,8 @@ module irq_reset_tb;
     bridge_clear(1'b0);
     window_case("enable 0 to 1 late", 1, 3, byte_edge, packet_edge);
     judge(level_over(byte_edge - 8, packet_edge, 1'b0), "irq rose before the new enable was accepted");
-    judge(level_over(packet_edge + 4, byte_edge + WATCH, 1'b1), "irq not high four edges after the late enable");
-    judge(level_over(first_level(packet_edge + 1, packet_edge + 4, 1'b1), byte_edge + WATCH, 1'b1),
+    judge(level_over(packet_edge + CLEAR_BOUND, byte_edge + WATCH, 1'b1), "irq not high five edges after the late enable");
+    judge(level_over(first_level(packet_edge + 1, packet_edge + CLEAR_BOUND, 1'b1), byte_edge + WATCH, 1'b1),
           "irq fell again after rising for the late enable");
     irq_expect = 1;
 
@@ -754,7 +758,8 @@ module irq_reset_tb;
     window_case("enable 1 to 0 late", 1, 4, byte_edge, packet_edge);
     judge(level_over(byte_edge - 8, byte_edge + 2, 1'b0), "irq rose before the third edge after byte 9");
     judge(irq_after[byte_edge + 4], "irq did not follow the old enable of 1 by the fourth edge");
-    judge(level_over(packet_edge + 4, byte_edge + WATCH, 1'b0), "irq not low four edges after the late enable of 0");
+    judge(level_over(packet_edge + CLEAR_BOUND, byte_edge + WATCH, 1'b0),
+          "irq not low five edges after the late enable of 0");
     irq_expect = 0;
 
     // New enable 1 in time at byte 9 - 3
@@ -832,7 +837,8 @@ module irq_reset_tb;
     bridge_clear(1'b0);
     window_case("enable 0 to 1 at byte 9", 0, 9, byte_edge, packet_edge);
     judge(level_over(byte_edge - 8, byte_edge + 2, 1'b0), "irq rose before the third edge after byte 9");
-    judge(level_over(byte_edge + 4, byte_edge + WATCH, 1'b1), "irq not settled high by the fourth edge");
+    judge(level_over(packet_edge + CLEAR_BOUND, byte_edge + WATCH, 1'b1),
+          "irq not settled high five edges after the new enable of 1");
     irq_expect = 1;
 
     // Close with every record read and a last clear
@@ -1006,9 +1012,6 @@ module irq_reset_tb;
     void'($value$plusargs("seed=%d", seed));
     random_state = random_state ^ (seed * 32'h9e37_79b9);
     void'(next_random());
-
-    // Allow one more edge for a clear when five core cycles exceed an interface cycle
-    clear_bound = (5 * core_period < IFC_PERIOD) ? 4 : 5;
 
     ifc_first_rise = random_range(1000, 1000 + IFC_PERIOD);
     core_first_rise = random_range(1000, 1000 + core_period);
