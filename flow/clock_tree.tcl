@@ -43,6 +43,8 @@ proc channel_band {srams x y} {
     return [list [expr {$south - $margin}] [expr {$north + $margin}] $east]
 }
 
+source flow/clock_fanout.tcl
+
 # Place each clock gate among its registers
 # The placer puts a gate where its enable logic pulls it, which can stand
 # beyond an SRAM or far from its registers, and the tree builder then roots
@@ -77,6 +79,24 @@ clock_tree_synthesis -sink_clustering_enable \
     -root_buf $::env(CTS_ROOT_BUF) \
     -apply_ndr none \
     -repair_clock_nets
+
+# Remove the tree builder's dummy loads below a gate
+# The builder hangs dummy loads (clkload*) on its leaves to balance them. A
+# subtree that the steps below rebuild keeps none of those leaves, and a
+# dummy load left on a new leaf counts against Liberty's fanout limit of 8,
+# and a leaf of eight flops would drive nine loads.
+proc remove_dummy_loads {dummies} {
+    foreach dummy $dummies {
+        foreach iterm [$dummy getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                $iterm disconnect
+            }
+        }
+        odb::dbInst_destroy $dummy
+    }
+    incr ::dummy_loads_removed [llength $dummies]
+}
+set ::dummy_loads_removed 0
 
 # Give each SRAM its own clock buffer
 # The buffer stands in the channel next to the SRAM's clock pin and first
@@ -116,9 +136,11 @@ foreach sram $srams {
     set gate [$block findInst $wrapper.u_rdata_gate.u_icg]
     set gate_net [[$gate findITerm GCLK] getNet]
 
-    # Collect the registers and the builder's buffers below the gate
+    # Collect the registers, the builder's buffers and its dummy loads below
+    # the gate
     set sinks {}
     set buffers {}
+    set dummies {}
     set nets [list $gate_net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -129,6 +151,8 @@ foreach sram $srams {
             if {[string match clkbuf* [$load getName]]} {
                 lappend buffers $load
                 lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match clkload* [$load getName]]} {
+                lappend dummies $load
             } else {
                 lassign [$load getLocation] x y
                 lappend sinks [list $x $y $iterm]
@@ -136,7 +160,8 @@ foreach sram $srams {
         }
     }
 
-    # Remove the builder's buffers
+    # Remove the builder's buffers and dummy loads
+    remove_dummy_loads $dummies
     foreach buffer $buffers {
         set output [[$buffer findITerm X] getNet]
         foreach sink $sinks {
@@ -197,9 +222,11 @@ foreach gate $clock_gates {
     if {[string match *u_rdata_gate* [$gate getName]]} continue
     set gate_net [[$gate findITerm GCLK] getNet]
 
-    # Collect the flops and the builder's buffers below the gate
+    # Collect the flops, the builder's buffers and its dummy loads below the
+    # gate
     set sinks {}
     set buffers {}
+    set dummies {}
     set nets [list $gate_net]
     while {[llength $nets]} {
         set net [lindex $nets 0]
@@ -210,13 +237,16 @@ foreach gate $clock_gates {
             if {[string match clkbuf* [$load getName]]} {
                 lappend buffers $load
                 lappend nets [[$load findITerm X] getNet]
+            } elseif {[string match clkload* [$load getName]]} {
+                lappend dummies $load
             } else {
                 lappend sinks $iterm
             }
         }
     }
 
-    # Remove the builder's buffers
+    # Remove the builder's buffers and dummy loads
+    remove_dummy_loads $dummies
     foreach buffer $buffers {
         set output [[$buffer findITerm X] getNet]
         foreach iterm $sinks {
@@ -249,6 +279,7 @@ foreach gate $clock_gates {
     incr gate_leaves
 }
 puts "cts: $gate_leaves register-group gates drive their flops through one buffer each, $gate_buffers_removed builder buffers removed"
+puts "cts: $::dummy_loads_removed dummy loads of the builder removed below the gates"
 
 # Move the read clock gates and the SRAMs onto the register tree
 # The tree builder gives the read clock gates a short tree of their own, which
@@ -524,7 +555,8 @@ proc delay_free_leaves {block gates passes} {
                 }
             }
             if {$driver eq "" || ![llength $flops]} continue
-            if {![string match clkbuf* [$driver getName]] && ![string match free_delay_* [$driver getName]]} continue
+            if {![string match clkbuf* [$driver getName]] && ![string match free_delay_* [$driver getName]]
+                && ![string match far_clock_leaf_* [$driver getName]]} continue
             if {![string match *core_clk* [$net getName]] && ![string match free_delay_* [$net getName]]} continue
             set arrival [mean [clock_pin_arrivals $flops]]
             if {$target - $arrival <= $::env(CTS_FREE_DELAY_TOLERANCE)} continue
@@ -548,7 +580,54 @@ proc delay_free_leaves {block gates passes} {
     puts "cts: $count delay buffers in front of free flops"
 }
 
+# Give each flop that hangs far out on a net above the leaves a buffer beside it
+# The builder hangs a few flops on nets above the leaves, and some stand far
+# from the net's driver (up to 1,128 um on the interface tree), where the
+# wire alone takes the clock pin's slew at the typical corner over the
+# 150 ps limit. Each flop farther than the reach from its driver gets a
+# buffer of its own beside it, a leaf of its own; the core's ones are then
+# delayed with the other free flops below.
+proc buffer_far_flops {block reach} {
+    set reach [ord::microns_to_dbu $reach]
+    set gate_master [[ord::get_db] findMaster sg13g2_slgcp_1]
+    set far {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match clkbuf_* [$driver getName]]
+            || [string match clkbuf_leaf_* [$driver getName]]} continue
+        lassign [$driver getLocation] driver_x driver_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"} continue
+            set flop [$iterm getInst]
+            if {[[$flop getMaster] isBlock] || [$flop getMaster] eq $gate_master} continue
+            lassign [$flop getLocation] x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
+                lappend far [list $net $flop]
+            }
+        }
+    }
+    set count 0
+    foreach item $far {
+        lassign $item net flop
+        lassign [$flop getLocation] x y
+        insert_buffer -buffer_cell $::env(CTS_GATE_LEAF_BUF) -load_pins [get_pins [$flop getName]/CLK] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name far_clock_leaf_ -net_name [$net getName]_far_
+        [[$flop findITerm CLK] getNet] setSigType CLOCK
+        puts "cts: [$flop getName] on [$net getName] buffered beside it"
+        incr count
+    }
+    puts "cts: $count flops on nets above the leaves farther than [ord::dbu_to_microns $reach] um from the driver buffered"
+}
+
 set_propagated_clock [all_clocks]
+buffer_far_flops $block 150.0
 estimate_parasitics -placement
 report_gated_groups $clock_gates
 delay_free_leaves $block $clock_gates $::env(CTS_FREE_DELAY_PASSES)
@@ -605,7 +684,7 @@ proc report_clock_figures {block} {
     foreach inst [$block getInsts] {
         if {[string match clkbuf* [$inst getName]] || [string match sram_clock_* [$inst getName]]
             || [string match read_clock_* [$inst getName]] || [string match free_delay_* [$inst getName]]
-            || [string match gate_clock_leaf_* [$inst getName]]} {
+            || [string match gate_clock_leaf_* [$inst getName]] || [string match far_clock_leaf_* [$inst getName]]} {
             incr buffers
         }
     }
@@ -632,5 +711,6 @@ check_placement -verbose
 estimate_parasitics -placement
 report_stage_timing 11_cts
 report_stage_figures 11_cts [report_clock_figures $block]
+check_clock_fanout $block 8
 
 write_stage_output
