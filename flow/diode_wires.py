@@ -356,6 +356,19 @@ def main():
     high = high_joins(block, pairs, top_level)
     print("diode wires: %d diodes paired, %d join above Metal2" % (len(pairs), len(high)), flush=True)
 
+    # Nets left as they are
+    # DIODE_WIRES_SKIP_NETS names a file of nets that get no wire here.
+    skip_path = os.environ.get("DIODE_WIRES_SKIP_NETS", "")
+    skip_nets = set()
+    if skip_path:
+        with open(skip_path) as listing:
+            skip_nets = {line.strip() for line in listing if line.strip()}
+        print("diode wires: %d nets left as they are, from %s" % (len(skip_nets), skip_path), flush=True)
+    skipped = [(diode, iterm, kind) for diode, iterm, kind in high
+               if diode.findITerm("A").getNet().getName() in skip_nets]
+    high_all = high
+    high = [item for item in high if item not in skipped]
+
     obstacles, count = collect_obstacles(block)
     print("diode wires: %d Metal2 shapes read" % count, flush=True)
 
@@ -363,11 +376,13 @@ def main():
     # In clear mode a jumper may cross other signal nets, whose wires the
     # stage then removes for the detailed router. Supply and clock nets,
     # pins, obstructions and every net that gets a jumper stay as they are.
-    fixed = {iterm.getNet().getId() for _, iterm, _ in high}
+    fixed = {iterm.getNet().getId() for _, iterm, _ in high_all}
     blockers = {}
 
     added = []
-    missed = []
+    missed = [(diode.getName(), kind, "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()),
+               "its net is left as it is") for diode, iterm, kind in skipped]
+    wired_nets = set()
     for diode, iterm, kind in high:
         term = diode.findITerm("A")
         net = term.getNet()
@@ -444,24 +459,32 @@ def main():
                     break
             if not done:
                 reason = "%s; every path crosses a supply, clock or jumpered net, a pin or an obstruction" % reason
-        if not done:
+        if done:
+            wired_nets.add(net.getName())
+        else:
             missed.append((diode.getName(), kind, "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()), reason))
 
     # Trace the joins again
-    still = len(high_joins(block, [(diode, iterm, kind) for diode, iterm, kind in high], top_level))
-    lines = ["diodes_paired %d" % len(pairs), "high_before %d" % len(high), "wires_added %d" % len(added),
+    still = len(high_joins(block, [(diode, iterm, kind) for diode, iterm, kind in high_all], top_level))
+    lines = ["diodes_paired %d" % len(pairs), "high_before %d" % len(high_all), "wires_added %d" % len(added),
              "high_after %d" % still, "nets_to_route %d" % len(blockers)]
     lines += ["added %s %s %s segments %d length_um %.2f" % item for item in added]
     lines += ["missed %s %s %s: %s" % item for item in missed]
     os.makedirs(os.path.dirname(report_path), exist_ok=True)
     with open(report_path, "w") as report:
         report.write("\n".join(lines) + "\n")
+
+    # The nets that got a wire, for a check of their extraction
+    nets_path = os.environ.get("DIODE_WIRES_NETS", "")
+    if nets_path:
+        with open(nets_path, "w") as listing:
+            listing.write("".join("%s\n" % name for name in sorted(wired_nets)))
     for line in lines[:5]:
         print("figures: %s %s" % (report_name, line), flush=True)
     for item in missed:
         print("diode wires: missed %s (%s) to %s: %s" % item, flush=True)
-    if still != len(high) - len(added):
-        raise SystemExit("diode wires: %d wires added but %d joins still high of %d" % (len(added), still, len(high)))
+    if still != len(high_all) - len(added):
+        raise SystemExit("diode wires: %d wires added but %d joins still high of %d" % (len(added), still, len(high_all)))
 
     # Name the nets for the detailed router
     if mode == "clear":

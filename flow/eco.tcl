@@ -216,30 +216,41 @@ repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
 restore_diodes $diodes
 lassign [route_changes $block $masters $pins_before $stage] changed rerouted antennas
 
-# Second round: extract the routed result and split what it puts near a
-# limit
+# Check rounds: extract the routed result, split what it puts near a limit,
+# and repair setup and hold once more
 # Routing round the congestion east of the window SRAMs can lengthen a net
 # that the first round did not touch, or a new one. On run 7's database the
 # first round alone left u_win2 and u_win3's A_DIN[31] at a 0.65 ns slew
 # (limit 0.6 ns), read at 0.49 ns before it, behind a new hold buffer.
-# The check splits each net within 10% of its limit.
+# Each round splits every net within 10% of its limit.
+# Routing the first round's changes also moves slack: hold by about 0.05 ns
+# at the fast corner (runs 10, 11 and 12 came out at +0.004, +0.008 and
+# -0.001 ns in sign-off against a repair margin of 0.05 ns), and setup on
+# rerouted nets east of the window SRAMs, which the first round repaired on
+# those nets' earlier wires. A round repairs hold below
+# the margin and setup below zero, on this extraction, so it changes only
+# the few endpoints left; it is repeated, up to the set number of rounds,
+# while the new extraction still finds one of the three.
 set check_margin 0.10
-write_db $::env(FLOW_DIR)/${stage}_check.odb
-extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
-file delete $::env(FLOW_DIR)/${stage}_check.odb
-set near [near_limit_nets $check_margin 1000]
+set check_rounds 3
 set split 0
-
-# Repair hold once more on the routed result
-# Routing the first round's changes took about 0.05 ns of hold at the fast
-# corner: runs 10, 11 and 12 came out at +0.004, +0.008 and -0.001 ns in
-# sign-off against a repair margin of 0.05 ns. Repair on this extraction
-# changes only the few endpoints left under the margin.
-set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
-set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
-set hold_check [expr {min($hold_fast, $hold_slow)}]
-puts "eco: hold after the first round, extracted: [format %.4f $hold_check] ns"
-if {[llength $near] || $hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
+set hold_check {}
+set setup_check {}
+for {set round 1} {$round <= $check_rounds} {incr round} {
+    write_db $::env(FLOW_DIR)/${stage}_check.odb
+    extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
+    file delete $::env(FLOW_DIR)/${stage}_check.odb
+    set near [near_limit_nets $check_margin 1000]
+    set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
+    set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
+    set hold_check [expr {min($hold_fast, $hold_slow)}]
+    set setup_check [sta::worst_slack_scene [sta::find_scene slow] max]
+    puts "eco: check round $round, extracted: hold [format %.4f $hold_check] ns, setup [format %.4f $setup_check] ns (slow), [llength $near] nets near a limit"
+    if {![llength $near] && $hold_check >= $::env(BUSHLARK_HOLD_MARGIN) && $setup_check >= 0.0} break
+    if {$round == $check_rounds} {
+        puts "eco: check round $round still finds work, left to the final stage's report"
+        break
+    }
     remove_fillers
     set masters [cell_masters $block]
     set pins_before [net_pins $block]
@@ -247,6 +258,10 @@ if {[llength $near] || $hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
     global_route -start_incremental
     foreach net $near {
         incr split [split_net $net eco_check_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
+    }
+    if {$setup_check < 0.0} {
+        repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
+            -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
     }
     if {$hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
         repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
@@ -264,7 +279,8 @@ puts "eco: router violations $violations, antenna nets $antennas, routed $routed
 # Slack after the ECO is read at the final stage, from a new extraction, so
 # this report gives counts only
 set figures [dict create changed_cells $changed rerouted_nets $rerouted \
-    checked_splits $split checked_hold_ns [format %.4f $hold_check] router_violations $violations \
+    checked_splits $split checked_hold_ns [format %.4f $hold_check] checked_setup_ns [format %.4f $setup_check] \
+    check_rounds $round router_violations $violations \
     antenna_nets $antennas routed $routed]
 set report [open $::env(FLOW_DIR)/reports/$stage.rpt w]
 dict for {key value} $figures {

@@ -6,10 +6,55 @@ source flow/extract.tcl
 # Join the SRAM diodes that the ECO's routing left high, where Metal2 is clear
 # The ECO routes its changed nets again, and the detailed router moves their
 # neighbours too. The Metal2 wires added here change no routed wire.
+# An added wire can leave a net in two pieces in the extraction, though its
+# shapes touch: a net whose extraction splits keeps no added wire, and the
+# joins are made again without it. The stage stops if a split is left.
 set joined $::env(FLOW_DIR)/14_final_joined.odb
-exec env STAGE_INPUT=$::env(STAGE_INPUT) STAGE_OUTPUT=$joined DIODE_WIRES_MODE=join \
-    DIODE_WIRES_REPORT=$::env(FLOW_DIR)/reports/14_final_joins.rpt \
-    openroad -no_init -exit -python flow/diode_wires.py >@ stdout 2>@ stderr
+set wired $::env(FLOW_DIR)/reports/14_final_joins_nets.txt
+set skipped $::env(FLOW_DIR)/reports/14_final_joins_skipped.txt
+set check_prefix $::env(FLOW_DIR)/14_final_joins_check
+proc join_diodes {input output wired skipped} {
+    exec env STAGE_INPUT=$input STAGE_OUTPUT=$output DIODE_WIRES_MODE=join \
+        DIODE_WIRES_REPORT=$::env(FLOW_DIR)/reports/14_final_joins.rpt \
+        DIODE_WIRES_NETS=$wired DIODE_WIRES_SKIP_NETS=$skipped \
+        openroad -no_init -exit -python flow/diode_wires.py >@ stdout 2>@ stderr
+}
+proc split_wired_nets {database wired prefix} {
+    exec env STAGE_INPUT=$database EXTRACT_PREFIX=$prefix \
+        openroad -no_init -exit -threads $::env(NUM_CORES) flow/extract_db.tcl >@ stdout 2>@ stderr
+    set split {}
+    if {[catch {exec python3 flow/spef_split.py ${prefix}_slow.spef --nets $wired} output]} {
+        foreach line [split $output "\n"] {
+            if {[regexp {^split (\S+):} $line -> name]} {
+                lappend split $name
+            }
+        }
+        if {![llength $split]} {
+            error "final: the split check of $database failed: $output"
+        }
+    }
+    puts [lindex [split $output "\n"] end]
+    foreach suffix {slow fast nominal} {
+        file delete -force ${prefix}_$suffix.spef
+    }
+    return $split
+}
+file delete -force $skipped
+set fd [open $skipped w]
+close $fd
+join_diodes $::env(STAGE_INPUT) $joined $wired $skipped
+set split [split_wired_nets $joined $wired $check_prefix]
+if {[llength $split]} {
+    puts "final: [llength $split] nets with an added wire split in the extraction, joined again without: [join $split { }]"
+    set fd [open $skipped w]
+    puts $fd [join $split "\n"]
+    close $fd
+    join_diodes $::env(STAGE_INPUT) $joined $wired $skipped
+    set split [split_wired_nets $joined $wired $check_prefix]
+    if {[llength $split]} {
+        error "final: nets with an added wire still split in the extraction: [join $split { }]"
+    }
+}
 set ::env(STAGE_INPUT) $joined
 read_stage_input
 file delete $joined
