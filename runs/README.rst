@@ -200,3 +200,13 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,278,112
      - :doc:`run15_release`
+   * - 18
+     - 57d6ce3 from the clock tree (18a); 4dbb5de from the ECO (18b); empty build folder
+     - GDS and views, ``make signoff-run`` on each; ``--record`` on 18b
+     - -0.062 (sign-off, 18b)
+     - -0.233
+     - +0.044 (sign-off, fast, 18b)
+     - 0, then 1 after repair (global route)
+     - router 0, antenna 0; decks pass
+     - 1,311,657
+     - :doc:`run18_clock_fanout`

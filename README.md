@@ -11,7 +11,7 @@ standard cells and a ring of 49 pads.
 
 ![Routed die of release 1.3 with seal ring and fill (run 15): SRAM column near the west edge, logic east of it, pad ring](runs/layout_eco1.png)
 
-The design is not signed off. Release 1.3 is the latest build (run 15,
+The design is not signed off. Release 1.3 is the latest release (run 15,
 `runs/run15_release.rst`): release 1.2's database, rebuilt from an empty
 build folder, with ECO 1 on it, after which the picture interrupt waits
 until the last record of the picture has left the result port. Its sign-off
@@ -35,12 +35,18 @@ specification's `power_mw` goal, 15% below release 1.3's 127.0 mW) through
 clock gating. The RTL carries 52 clock gates (the plan's section "Clock
 gating"), and the unit benches check the picture interrupt, the resets and
 each gate's duty. Run 17 (`runs/run17_clock_tree.rst`) built the gated
-clock tree to the diode-joins stage: core skew 0.251 ns at the clock tree
-stage's estimate, no global-route overflow, 0 detailed-route violations,
-and 30 SRAM diodes joined only above Metal2 (14 in release 1.3). No final
-database of release 2.0 exists yet, so the power goal is not measured and
-the figures below are those of releases 1.3 and 1.2, and `signoff/pending`
-lists the misses of release 1.3's base configuration.
+clock tree. Run 18 (`runs/run18_clock_fanout.rst`) builds that RTL to
+GDS and runs sign-off on it, with commit 4dbb5de's flow: its
+`signoff run --record` gives `SIGNOFF OPEN` with 27 passed. The clock-leaf
+fanout, the clock-pin slew (worst 91.1 ps at the typical corner) and
+parasitics pass; power at the workload is 94.31 mW, within the goal. Open
+are the `top_layer` tool row and setup at the slow corner, -0.062 ns at 7
+endpoints; of the own checks, the core skew at the slow corner (0.665 ns
+against 0.6 ns) and the SRAM diode joins (13 high) fail. `runs/signoff.csv`
+holds run 18b's figures.
+
+Release 2.0 is not cut: the figures in the table below are those of
+releases 1.3 and 1.2, and `signoff/pending` lists run 18's misses.
 
 ## Targets and results
 
@@ -87,10 +93,22 @@ failed on each in run 15.
 
 ## Open items
 
-- SRAM antenna diodes: 14 join their pin only above Metal2 (10 SRAM inputs
-  and 4 read-register gates). A diode that joins its gate only above Metal2
-  does not protect it while Metal1 and Metal2 are etched; the kit's antenna
-  rules, which `signoff` runs, pass. Four ways were tried: two drawings of
+- Setup at the slow corner in run 18: -0.062 ns at 7 of 20,132
+  endpoints in sign-off (run 18b), on paths into the row units'
+  `difference` registers whose nets route round the congestion east of the
+  window SRAMs. The ECO's check rounds took the flow's figure from -0.274 to
+  -0.102 ns, and the final stage read -0.137 ns.
+- Core skew at the slow corner in run 18b's own clock report: 0.665 ns
+  against 0.6 ns, set by the read registers of `u_win0` to `u_win2`
+  (signoff's `clocks` check passes).
+- The ECO stage reads the timer's slack in seconds and compares it with the
+  hold margin in ns, so each of its check rounds repairs hold, all three
+  rounds run, and its log prints those slacks as 0.0000 (run 18b).
+- SRAM antenna diodes: 14 join their pin only above Metal2 in release 1.3
+  (10 SRAM inputs and 4 read-register gates), 13 in run 18b (9 and 4). A
+  diode that joins its gate only above Metal2 does not protect it while
+  Metal1 and Metal2 are etched; the kit's antenna rules, which `signoff`
+  runs, pass. Four ways were tried: two drawings of
   the joint before routing (`runs/run07_channels.rst`), Metal2 jumpers clear
   of every other net on the routed database (2 of 39,
   `runs/run09_margins.rst`), and the stage `13_joins`, which draws jumpers
@@ -100,9 +118,9 @@ failed on each in run 15.
   repairs the rerouted ones, the ECO's reroute moves others, and at the
   final stage no Metal2 path to the remaining 14 keeps the spacing to the
   other nets' wires.
-- `top_layer` is a `tool:` row in both configurations: the item counts the
-  ports on their bond pads. Tried again with `signoff` 1.6d in run 15, with
-  the same count.
+- `top_layer` is a `tool:` row: the item counts the ports on their bond
+  pads. Tried again with `signoff` 1.6d in runs 15 and 18, with the same
+  count.
 - ECO 1 still moves the wires of 15 nets whose pins it does not change (83
   rerouted in all, against its goal of at most 100; 120 in run 14). Seven
   lie within 10 um of a new cell and three within 50 um, where the router's
