@@ -130,7 +130,9 @@ Sign-off
 on each run's final database. The ``record`` rows of both ``make
 signoff-run`` runs compare with release 1.3's ``runs/signoff.csv``; the
 ``--record`` run on run 18b wrote the file anew and judges everything but
-``record``.
+``record``. A last ``signoff run`` on run 18b, at commit 56a09c0 with 14
+threads, judged the renewed record: ``SIGNOFF OPEN``, 28 passed, ``record``
+17 of 17; open: routing, slack.
 
 .. list-table::
    :header-rows: 1

@@ -36,8 +36,9 @@ clock gating. The RTL carries 52 clock gates (the plan's section "Clock
 gating"), and the unit benches check the picture interrupt, the resets and
 each gate's duty. Run 17 (`runs/run17_clock_tree.rst`) built the gated
 clock tree. Run 18 (`runs/run18_clock_fanout.rst`) builds that RTL to
-GDS and runs sign-off on it, with commit 4dbb5de's flow: its
-`signoff run --record` gives `SIGNOFF OPEN` with 27 passed. The clock-leaf
+GDS and runs sign-off on it, with commit 4dbb5de's flow: `signoff run`
+against the renewed record gives `SIGNOFF OPEN` with 28 passed, `record`
+among them. The clock-leaf
 fanout, the clock-pin slew (worst 91.1 ps at the typical corner) and
 parasitics pass; power at the workload is 94.31 mW, within the goal. Open
 are the `top_layer` tool row and setup at the slow corner, -0.062 ns at 7
