@@ -10,11 +10,17 @@
 # repaired as in the antenna stage and the rows are filled again. The routed
 # result is then extracted again, and nets that it puts near a capacitance
 # or slew limit are split and routed once more.
+#
+# Before the repair, the core clock's early subtrees are delayed on the
+# extracted arrivals (flow/clock_balance.tcl), so that the skew that the
+# routed tree gives is within its limit, and each check round measures it
+# again.
 
 source flow/common.tcl
 source flow/extract.tcl
 source flow/legalise.tcl
 source flow/sram_diodes.tcl
+source flow/clock_balance.tcl
 read_stage_input
 set ::clock_tree_built 1
 read_stage_constraints
@@ -32,6 +38,25 @@ proc extract_in_child {input prefix} {
 extract_in_child $::env(STAGE_INPUT) $::env(FLOW_DIR)/${stage}_input
 report_stage_timing ${stage}_before
 report_stage_figures ${stage}_before
+
+# Worst slack of a scene in ns
+# The timer's own figures are in seconds; margins here are in ns.
+proc scene_slack_ns {scene min_max} {
+    return [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $scene] $min_max]]
+}
+
+# Core clock balance
+# The target leaves room under the 0.6 ns skew limit for the reroutes that
+# follow; a check round balances again when the spread exceeds the check
+# limit. One sg13g2_buf_4 in front of a tree buffer adds 0.135 ns at the slow
+# corner (run 18b's database), and a subtree takes a buffer only if its
+# latest sink stays within the domain's latest with 0.15 ns added.
+set clock_source [[[$block findInst u_pad_core_clk] findITerm p2c] getNet]
+set skew_target 0.45
+set skew_check_limit 0.50
+set balance_cell sg13g2_buf_4
+set balance_step 0.15
+set balance_passes 4
 
 # Each net's pins
 proc net_pins {block} {
@@ -208,6 +233,7 @@ set masters [cell_masters $block]
 set pins_before [net_pins $block]
 set diodes [set_diodes_aside $block]
 global_route -start_incremental
+set balanced [balance_clock $block core_clk $clock_source $skew_target $balance_cell $balance_step $balance_passes clock_balance]
 repair_design -slew_margin 10 -cap_margin 10
 split_near_limit $split_margin eco_split
 repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
@@ -227,26 +253,35 @@ lassign [route_changes $block $masters $pins_before $stage] changed rerouted ant
 # at the fast corner (runs 10, 11 and 12 came out at +0.004, +0.008 and
 # -0.001 ns in sign-off against a repair margin of 0.05 ns), and setup on
 # rerouted nets east of the window SRAMs, which the first round repaired on
-# those nets' earlier wires. A round repairs hold below
-# the margin and setup below zero, on this extraction, so it changes only
-# the few endpoints left; it is repeated, up to the set number of rounds,
-# while the new extraction still finds one of the three.
+# those nets' earlier wires. A round balances the core clock when its spread
+# exceeds the check limit, repairs hold when it is below the check floor and
+# setup when it is below zero, on this extraction, so it changes only the
+# few endpoints left; it is repeated, up to the set number of rounds, while
+# the new extraction still finds one of the four. Hold is repaired to the
+# full margin, but only a slack under the floor starts a round, since a
+# repair to the margin comes out a few ps either side of it once routed.
+# Setup in a check round is repaired to a margin of 0.15 ns: in run 18b a
+# round's repair to 0.05 ns came out at -0.137 ns once its changes were
+# routed through the congestion east of the window SRAMs.
 set check_margin 0.10
-set check_rounds 3
+set check_rounds 4
+set check_setup_margin 0.15
+set check_hold_floor 0.02
 set split 0
 set hold_check {}
 set setup_check {}
+set skew_check {}
 for {set round 1} {$round <= $check_rounds} {incr round} {
     write_db $::env(FLOW_DIR)/${stage}_check.odb
     extract_in_child $::env(FLOW_DIR)/${stage}_check.odb $::env(FLOW_DIR)/${stage}_check
     file delete $::env(FLOW_DIR)/${stage}_check.odb
     set near [near_limit_nets $check_margin 1000]
-    set hold_fast [sta::worst_slack_scene [sta::find_scene fast] min]
-    set hold_slow [sta::worst_slack_scene [sta::find_scene slow] min]
-    set hold_check [expr {min($hold_fast, $hold_slow)}]
-    set setup_check [sta::worst_slack_scene [sta::find_scene slow] max]
-    puts "eco: check round $round, extracted: hold [format %.4f $hold_check] ns, setup [format %.4f $setup_check] ns (slow), [llength $near] nets near a limit"
-    if {![llength $near] && $hold_check >= $::env(BUSHLARK_HOLD_MARGIN) && $setup_check >= 0.0} break
+    set hold_check [expr {min([scene_slack_ns fast min], [scene_slack_ns slow min])}]
+    set setup_check [scene_slack_ns slow max]
+    set skew_check [clock_spread core_clk]
+    puts "eco: check round $round, extracted: hold [format %.4f $hold_check] ns, setup [format %.4f $setup_check] ns (slow), core_clk spread [format %.4f $skew_check] ns (slow), [llength $near] nets near a limit"
+    if {![llength $near] && $hold_check >= $check_hold_floor && $setup_check >= 0.0
+        && $skew_check <= $skew_check_limit} break
     if {$round == $check_rounds} {
         puts "eco: check round $round still finds work, left to the final stage's report"
         break
@@ -256,14 +291,17 @@ for {set round 1} {$round <= $check_rounds} {incr round} {
     set pins_before [net_pins $block]
     set diodes [set_diodes_aside $block]
     global_route -start_incremental
+    if {$skew_check > $skew_check_limit} {
+        incr balanced [balance_clock $block core_clk $clock_source $skew_target $balance_cell $balance_step $balance_passes clock_balance_check]
+    }
     foreach net $near {
         incr split [split_net $net eco_check_$split $::env(BUSHLARK_ECO_SPLIT_BUFFER)]
     }
     if {$setup_check < 0.0} {
-        repair_timing -setup -setup_margin $::env(BUSHLARK_ECO_SETUP_MARGIN) \
+        repair_timing -setup -setup_margin $check_setup_margin \
             -repair_tns $::env(BUSHLARK_REPAIR_TNS) -max_passes $::env(BUSHLARK_REPAIR_PASSES)
     }
-    if {$hold_check < $::env(BUSHLARK_HOLD_MARGIN)} {
+    if {$hold_check < $check_hold_floor} {
         repair_timing -hold -hold_margin $::env(BUSHLARK_HOLD_MARGIN)
     }
     restore_diodes $diodes
@@ -280,6 +318,7 @@ puts "eco: router violations $violations, antenna nets $antennas, routed $routed
 # this report gives counts only
 set figures [dict create changed_cells $changed rerouted_nets $rerouted \
     checked_splits $split checked_hold_ns [format %.4f $hold_check] checked_setup_ns [format %.4f $setup_check] \
+    checked_core_clk_spread_ns [format %.4f $skew_check] clock_balance_buffers $balanced \
     check_rounds $round router_violations $violations \
     antenna_nets $antennas routed $routed]
 set report [open $::env(FLOW_DIR)/reports/$stage.rpt w]

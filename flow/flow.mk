@@ -109,7 +109,7 @@ $(eval $(call flow_stage,12_groute,global_route,11_cts,flow/sram_diodes.tcl,$(OP
 $(eval $(call flow_stage,13_droute,detail_route,12_groute,))
 $(eval $(call flow_stage,13_antenna,antenna,13_droute,flow/legalise.tcl))
 $(eval $(call flow_stage,13_joins,diode_joins,13_antenna,flow/diode_reroute.tcl flow/legalise.tcl flow/diode_wires.py flow/diode_join.py))
-$(eval $(call flow_stage,13_eco,eco,13_joins,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl flow/sram_diodes.tcl))
+$(eval $(call flow_stage,13_eco,eco,13_joins,flow/extract.tcl flow/extract_db.tcl flow/legalise.tcl flow/sram_diodes.tcl flow/clock_balance.tcl))
 $(eval $(call flow_stage,14_final,final,13_eco,flow/extract.tcl flow/extract_db.tcl flow/diode_wires.py flow/diode_join.py flow/spef_split.py))
 
 # Layout views of the final database
