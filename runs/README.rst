@@ -210,3 +210,13 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,311,657
      - :doc:`run18_clock_fanout`
+   * - 19
+     - a1a77d2 from the ECO (stages up to the diode joins as run 18b's); sign-off at 49010ac
+     - ECO with the core clock balanced on extracted arrivals, final, GDS and views; ``signoff run``, own checks, ``--record``
+     - +0.164 (sign-off)
+     - 0
+     - +0.0256 (sign-off, shift mode, slow)
+     - not reported (incremental global route)
+     - router 0, antenna 0; decks pass
+     - 1,312,528
+     - :doc:`run19_clock_balance`

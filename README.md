@@ -9,104 +9,78 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die of release 1.3 with seal ring and fill (run 15): SRAM column near the west edge, logic east of it, pad ring](runs/layout_eco1.png)
+![Routed die of run 19 with seal ring and fill: SRAM column near the west edge, logic east of it, pad ring](runs/layout_run19.png)
 
-The design is not signed off. Release 1.3 is the latest release (run 15,
-`runs/run15_release.rst`): release 1.2's database, rebuilt from an empty
-build folder, with ECO 1 on it, after which the picture interrupt waits
-until the last record of the picture has left the result port. Its sign-off
-configuration `bushlark_eco1` gives `SIGNOFF OPEN` with 30 passed in
-`make signoff` (29 in its `--record` run, which does not judge `record`):
-setup and hold in both modes at all three corners, clocks,
-slew and capacitance, DRC, LVS, equivalence with the resynthesized RTL, the
-frozen check against release 1.2's database, the ECO's own goals (83 nets
-rerouted against at most 100), gate simulation, crossings, antennas, IR drop
-and power pass. One item is open, the same as the base's: `top_layer`, which
-counts the ports on their bond pads (a `tool:` row; the own check of the
-routed wires passes). Of the own checks, only the SRAM diode joins fail, as
-in the base: 14 of the 1,034 SRAM antenna diodes join their pin only above
-Metal2. The table gives the measured figures of release 1.3
-beside those of release 1.2, with the run of each.
+The design is not signed off. Release 1.3 (commit 7b7ca42, run 15) is the
+latest release. Main holds the RTL of the next release, 2.0: the picture
+interrupt waits until byte 9 of the picture's last record has left the
+result port, and 52 clock gates (the plan's section "Clock gating") are to
+bring power at the workload to at most 108 mW (the specification's
+`power_mw` goal, 15% below release 1.3's 127.0 mW). `make signoff` builds
+this RTL to GDS with a single sign-off configuration, `bushlark`.
 
-Since release 1.3, ECO 1's change is part of the RTL and the testbench, and
-`make signoff` builds a single configuration, `bushlark`, from that RTL. The
-next release, 2.0, is to draw at most 108 mW at the workload (the
-specification's `power_mw` goal, 15% below release 1.3's 127.0 mW) through
-clock gating. The RTL carries 52 clock gates (the plan's section "Clock
-gating"), and the unit benches check the picture interrupt, the resets and
-each gate's duty. Run 17 (`runs/run17_clock_tree.rst`) built the gated
-clock tree. Run 18 (`runs/run18_clock_fanout.rst`) builds that RTL to
-GDS and runs sign-off on it, with commit 4dbb5de's flow: `signoff run`
-against the renewed record gives `SIGNOFF OPEN` with 28 passed, `record`
-among them. The clock-leaf
-fanout, the clock-pin slew (worst 91.1 ps at the typical corner) and
-parasitics pass; power at the workload is 94.31 mW, within the goal. Open
-are the `top_layer` tool row and setup at the slow corner, -0.062 ns at 7
-endpoints; of the own checks, the core skew at the slow corner (0.665 ns
-against 0.6 ns) and the SRAM diode joins (13 high) fail. `runs/signoff.csv`
-holds run 18b's figures.
-
-Release 2.0 is not cut: the figures in the table below are those of
-releases 1.3 and 1.2, and `signoff/pending` lists run 18's misses.
+Run 19 (`runs/run19_clock_balance.rst`) is main's layout, from the flow of
+commit a1a77d2 on 8 threads: its stages up to the diode joins are run
+18b's, whose inputs that commit leaves unchanged, and its ECO, final and
+GDS stages ran anew. `signoff run` on it gives `SIGNOFF OPEN` with 29 passed, `record`
+among them.
+Setup and hold in both modes at all three corners, clocks, slew,
+capacitance and fanout, parasitics, DRC, LVS, equivalence with the
+resynthesized RTL, gate simulation, crossings, antennas, IR drop and power
+(94.33 mW at the workload) pass. Open is `top_layer`, which counts the
+ports on their bond pads (a `tool:` row; the own check of the routed wires
+passes). Of the own checks, only the SRAM diode joins fail: 14 of the 1,034
+SRAM antenna diodes join their pin only above Metal2. Release 2.0 is not
+cut.
 
 ## Targets and results
 
-Run 15 is the flow of commit 77b4987 on 8 threads; its stages have the same
-inputs as those of commit 656ddb6, where the ECO last changed. Its
-sign-off figures come from the `--record` runs in `runs/signoff.csv`
-(`bushlark_eco1` for release 1.3; `bushlark`, which gave run 13's figures
-again, for release 1.2), and its own-check figures from the own checks of
-the same `make signoff`. Run 13 is release 1.2's build, commit 7009654.
+Run 19's sign-off figures come from `signoff run` at commit 49010ac,
+whose `runs/signoff.csv` holds run 19's record, and its own-check figures
+from `make own-checks` on the same database. Release 1.3's come from run
+15, the flow of commit 77b4987 (stages as in commit 656ddb6), with ECO 1
+on release 1.2's database, and its `--record` run in `runs/signoff.csv` at
+commit 7b7ca42.
 
-| target | specification | release 1.3, run 15 | release 1.2, run 13 | status (1.3) |
+| target | specification | main, run 19 | release 1.3, run 15 | status (main) |
 | --- | --- | --- | --- | --- |
 | throughput, core cycles a macroblock | at most 2,700 | 2,562 | 2,562 | met on RTL |
 | record latency after its last reference word | at most 10,800 cycles | 3,046 | 3,046 | met on RTL |
-| picture interrupt | after byte 9 of the picture's last record moves, at the third or fourth `ifc_clk` edge | third edge in every bench run; every case of the interface section passes | at the build of the last record (releases 1.0 to 1.2) | met on RTL and gates |
+| picture interrupt | after byte 9 of the picture's last record moves, at the third or fourth `ifc_clk` edge | every case of the interface section passes on the RTL and the final netlist (`bench` 16 of 16, `gatesim` 24 of 24) | third edge in every bench run; every case passes | met on RTL and gates |
 | testbench on the RTL and the final netlist | all pass | all pass (`bench`, `gatesim`) | all pass | met |
-| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 90%, control mutants 95%) | pass (mutants 90%, control mutants 95%) | met |
-| equivalence, RTL match of the final netlist | pass | pass, with the resynthesized patched RTL | pass | met |
-| frozen check against release 1.2's database | ports, pins, pin order, outline, placement, clock tree kept | pass (the removed gate, the nine new flops and the new leaf buffer listed as the change) | not applicable | met |
-| size of the ECO, its own goals | cells added at most 45, removed at most 1, moved 0, nets rerouted at most 100 | 38 added (and 2 antenna diodes), 1 removed, 0 moved; 83 nets rerouted (run 14: 120) | not applicable | met |
+| mutants caught, coverage | limits in `signoff/bushlark.limits.toml` | pass (mutants 93.3%, control mutants 95%) | pass (mutants 90%, control mutants 95%) | met |
+| equivalence, RTL match of the final netlist | pass | pass | pass, with the resynthesized patched RTL | met |
 | die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um | 2,487 um | met |
-| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 57,304 | 637,731 um2, 58,736 | met |
+| SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 57,342 | 637,731 um2, 57,304 | met |
 | detailed route and antennas | no violation | 0 router violations; `antenna` passes | the same | met |
 | SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034 | 1,020 of 1,034 | open |
 | signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | the same | open (tool row) |
-| setup, every mode and corner | WNS at least 0 | +0.106 ns | +0.108 ns | met |
-| hold, every mode and corner | WNS at least 0 | +0.0188 ns (fast corner) | +0.0188 ns (fast corner) | met |
-| clock insertion from each pad | at most 3.5 ns | core 2.663 ns, interface 1.535 ns, at slow | core 2.660 ns, interface 1.457 ns, at slow | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.408 ns slow (0.405 ns in run 14, where the new leaf buffer's two flops were the latest) | core 0.564 ns slow, 0.378 ns typical, 0.270 ns fast; interface 0.327 ns slow | met |
-| clock-pin slew at typical | at most 150 ps | 104.9 ps | 92.0 ps | met |
-| slew and capacitance | Liberty's limits, 300 fF | no pin over | no pin over | met |
-| hold buffers | under 8% of cell area | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | 298 buffers, 0.38% | met |
-| scan chains | eight, shift simulation passes | 55 passed, 0 failed; chains 0, 3, 6 and 7 longer by 2, 1, 4 and 2 flops | 55 passed, 0 failed | met |
+| setup, every mode and corner | WNS at least 0 | +0.164 ns (functional mode, slow corner); shift mode +0.394 ns | +0.106 ns | met |
+| hold, every mode and corner | WNS at least 0 | +0.0256 ns (shift mode, slow corner); functional mode +0.0468 ns (fast corner) | +0.0188 ns (fast corner) | met |
+| clock insertion from each pad | at most 3.5 ns | core 3.218 ns, interface 1.464 ns, at slow | core 2.663 ns, interface 1.535 ns, at slow | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.439 ns slow, 0.274 ns typical, 0.190 ns fast; interface 0.221 ns slow | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.408 ns slow | met |
+| clock-pin slew at typical | at most 150 ps | 86.5 ps | 104.9 ps | met |
+| slew, capacitance and fanout | Liberty's limits, 300 fF, fanout 8 | no pin over (`electrical` 19 of 19) | no pin over | met |
+| hold buffers | under 8% of cell area | 679 buffers, 0.84% | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | met |
+| scan chains | eight, shift simulation passes | 55 passed, 0 failed | 55 passed, 0 failed | met |
 | no unknown control output after reset (four-state) | none | 16 passed, 0 failed | 16 passed, 0 failed | met |
-| static IR drop per rail | at most 3% | 0.95% (11.4 mV) | 0.95% (11.4 mV) | met |
-| power at the workload | reported | 127.0 mW at typical | 126.9 mW at typical | reported |
+| static IR drop per rail | at most 3% | 0.75% (9.0 mV) | 0.95% (11.4 mV) | met |
+| power at the workload | at most 108 mW (`power_mw`) | 94.33 mW at typical: clock 39.69, registers 27.61, SRAMs 16.13, combinational 10.78, pads 0.12; 39,692 nJ over 420,784 ns | 127.0 mW at typical | met |
+| cell area, placed cells | reported | 1,312,528 um2, 81,092 | 1,278,112 um2, 79,797 | reported |
 | LVS | clean | pass | pass | met |
 | DRC, metal density included | clean, no waiver | pass | pass | met |
 
-The floorplan check (die, utilization, pads, SRAM order, channels, pin
-edges, keep-outs, result-side registers, scan flops, routing layers) runs
-on each configuration's final database in `make signoff`: 40 passed, 0
-failed on each in run 15.
+The frozen check against release 1.2's database and the size of ECO 1 were
+release 1.3's targets (both met in run 15); main is built from its RTL and
+has no ECO. The floorplan check (die, utilization, pads, SRAM order,
+channels, pin edges, keep-outs, result-side registers, scan flops, routing
+layers) runs on the final database in `make signoff`: 40 passed, 0 failed in
+run 19.
 
 ## Open items
 
-- Setup at the slow corner in run 18: -0.062 ns at 7 of 20,132
-  endpoints in sign-off (run 18b), on paths into the row units'
-  `difference` registers whose nets route round the congestion east of the
-  window SRAMs. The ECO's check rounds took the flow's figure from -0.274 to
-  -0.102 ns, and the final stage read -0.137 ns.
-- Core skew at the slow corner in run 18b's own clock report: 0.665 ns
-  against 0.6 ns, set by the read registers of `u_win0` to `u_win2`
-  (signoff's `clocks` check passes).
-- The ECO stage reads the timer's slack in seconds and compares it with the
-  hold margin in ns, so each of its check rounds repairs hold, all three
-  rounds run, and its log prints those slacks as 0.0000 (run 18b).
-- SRAM antenna diodes: 14 join their pin only above Metal2 in release 1.3
-  (10 SRAM inputs and 4 read-register gates), 13 in run 18b (9 and 4). A
+- SRAM antenna diodes: 14 join their pin only above Metal2 in run 19 (11
+  SRAM inputs and 3 read-register gates) and in release 1.3 (10 and 4). A
   diode that joins its gate only above Metal2 does not protect it while
   Metal1 and Metal2 are etched; the kit's antenna rules, which `signoff`
   runs, pass. Four ways were tried: two drawings of
@@ -120,35 +94,40 @@ failed on each in run 15.
   final stage no Metal2 path to the remaining 14 keeps the spacing to the
   other nets' wires.
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
-  pads. Tried again with `signoff` 1.6d in runs 15 and 18, with the same
-  count.
-- ECO 1 still moves the wires of 15 nets whose pins it does not change (83
-  rerouted in all, against its goal of at most 100; 120 in run 14). Seven
-  lie within 10 um of a new cell and three within 50 um, where the router's
-  repair passes rip up every net at a violation; five changed a few
-  segments 370 to 1,075 um from any new cell. Neither a `FIXED` wire type
-  nor `dont_touch` keeps the detailed router off a net (run 15's trials).
-- Weak points of the ECO's testbench, all cases passing: `irq` always rose
-  at the third `ifc_clk` edge, so the fourth, which the bound allows, is
-  never seen; no packet is placed exactly at the edges of the in-time and
-  late windows or inside the free-order window; the bench takes a clear or
-  configuration packet with every earlier packet read as read two cycles
-  after its last word, which the specification states only for a header;
-  both resets together and a reset during a configuration packet are not
-  run. The mutant draw of the ECO's `mutants` check holds no mutant in the
-  new logic. Hand-made mutants of the new logic, outside sign-off, were
-  caught where they change the ports (three of five; the other two change
-  nothing visible there).
-- Surviving mutants. Run 13's sign-off runs, and both configurations' runs
-  in runs 14 and 15, list the same four as run 10:
-  6, 15, 17 and 97. Numbers 6, 17 and 97 cannot change an output, by the
-  RTL: the parser's slot lookup term is implied by the other term, the
-  `u_cur1` read register reloads the value it holds while the SRAM is idle,
-  and the intra unit's toggled address bit reaches only an idle RAM. Checks
-  of those conditions, added to scratch copies of the RTL, never fired in
-  the twelve bench runs. Number 15 changes only when `pix_ready` rises,
-  which the interface specification leaves free, so no test can hold it
-  without a new rule there.
+  pads. Tried again with `signoff` 1.6d in runs 15, 18 and 19, with the
+  same count.
+- The ECO's clock balance takes each buffer to add 0.15 ns at the slow
+  corner, read on one database (0.135 ns), and the register tree's upper
+  nets east of the window SRAMs still route round the congestion there: the
+  balance delays the rest of the domain to meet them, so core insertion at
+  the slow corner is 3.218 ns against the limit of 3.5 ns.
+- ECO 1 of release 1.3 moved the wires of 15 nets whose pins it did not
+  change (83 rerouted in all, against its goal of at most 100; 120 in run
+  14). Seven lie within 10 um of a new cell and three within 50 um, where
+  the router's repair passes rip up every net at a violation; five changed
+  a few segments 370 to 1,075 um from any new cell. Neither a `FIXED` wire
+  type nor `dont_touch` keeps the detailed router off a net (run 15's
+  trials).
+- Weak points of the testbench for the picture interrupt, all cases
+  passing: `irq` always rose at the third `ifc_clk` edge, so the fourth,
+  which the bound allows, is never seen; no packet is placed exactly at the
+  edges of the in-time and late windows or inside the free-order window;
+  the bench takes a clear or configuration packet with every earlier packet
+  read as read two cycles after its last word, which the specification
+  states only for a header; both resets together and a reset during a
+  configuration packet are not run.
+- Surviving mutants. Run 19's sign-off run lists three, the same as run
+  18's: 6 and 15 among all mutants and 96 among the control mutants.
+  Number 6 cannot change an output, by the RTL: the parser's slot lookup
+  term is implied by the other term (a check of that condition, added to a
+  scratch copy of the RTL, never fired in the twelve bench runs in which it
+  was tried). Number 15 changes only when `pix_ready` rises, which the
+  interface specification leaves free, so no test can hold it without a
+  new rule there. Number 96 inverts bit 1 of the intra unit's `load_word`
+  while `issue_count` counts down from 4: read from the RTL, the bit toggles
+  four times and is back before `load_req` rises, and in those cycles the
+  word reaches only the coefficient SRAM's address while that SRAM is not
+  enabled; no check of that was run in simulation.
 
 ## Earlier releases
 
@@ -258,7 +237,8 @@ Verilator, Icarus Verilog, KLayout and the IHP SG13G2 PDK.
   and resets, and each clock gate's duty against the plan), the model's
   self-check, a regeneration of the test cases, and the flow from synthesis
   to detailed placement with the floorplan check and an early sign-off run
-  on the placed database. A clean checkout took 14 minutes on 7 threads.
+  on the placed database. `.ci/run` on a clean clone of commit 49010ac,
+  with an empty HOME, took 9 minutes 24 seconds on 8 threads.
 - `make bench` runs only the testbench.
 - `make place` builds the placed database in `build/flow/`, `make cts` the
   clock trees, `make groute` the global route, and `make route` and
