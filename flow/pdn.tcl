@@ -19,9 +19,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core ring fed from the pad ring
 # The ring joins the pad ring's core rails, which the four supply pairs feed.
-# pdngen makes these joins on the west and east sides only.
+# pdngen makes these joins on the west and east sides only. The VDD and VSS
+# segments stand 5.0 um apart: they are 10 um wide and run the length of the
+# core side by side, and the kit's rule TM2.bR asks 5.0 um beside a TopMetal2
+# line wider than 5.0 um over a run of more than 50 um. Both layers take the
+# same spacing so that the segments meet at the corners.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {2.0 2.0} \
+add_pdn_ring -grid core -layers {TopMetal2 TopMetal1} -widths {10.0 10.0} -spacings {5.0 5.0} \
     -core_offsets {4.5 4.5} -connect_to_pads
 
 # Rails and straps over the cells
