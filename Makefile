@@ -3,6 +3,8 @@ SHELL := /bin/bash
 export NUM_CORES ?= 8
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
+# Python with the klayout module, for the layout checks
+export PYTHON_EXE ?= /opt/eda/bin/python3
 SIGNOFF_CONFIG := signoff/bushlark.toml
 
 .PHONY: all ci bench function-ci unit cases cases-check model-check signoff signoff-run own-checks handoff
@@ -23,6 +25,7 @@ function-ci:
 unit:
 	python3 tb/unit/irq_reset_check.py
 	python3 tb/unit/gate_duty_check.py
+	$(PYTHON_EXE) checks/topmetal2_wide_space.py --self-test
 
 # Reference model and cases
 cases:
@@ -58,6 +61,7 @@ signoff-run:
 CHECK_DIR ?= $(FLOW_DIR)
 CHECK_FINAL ?= $(CHECK_DIR)/14_final.odb
 CHECK_PLACED ?= $(CHECK_DIR)/9_dplace.odb
+CHECK_GDS ?= $(CHECK_DIR)/final.gds
 CHECK_WORK ?= build/checks
 CHECK_REPORTS ?= $(CHECK_DIR)/reports
 own-checks:
@@ -71,5 +75,6 @@ own-checks:
 	openroad -no_init -exit -python checks/floorplan_check.py $(CHECK_PLACED) $(CHECK_REPORTS) || status=1; \
 	openroad -no_init -exit -python checks/signal_layers.py $(CHECK_FINAL) || status=1; \
 	openroad -no_init -exit -python flow/diode_join.py $(CHECK_FINAL) || status=1; \
+	$(PYTHON_EXE) checks/topmetal2_wide_space.py $(CHECK_GDS) || status=1; \
 	exit $$status
 CHECK_DESIGN ?= design.json

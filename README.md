@@ -269,6 +269,7 @@ failure. A missing input fails.
 | `openroad -no_init -exit -python checks/hold_share.py` | the hold buffers' share of the cell area, against 8%, with the buffers counted by database difference at each stage that repairs hold |
 | `openroad -no_init -exit -python checks/signal_layers.py` | no routed wire or via of a signal or clock net above Metal5; lists the ports' pin layers. It stands in for `signoff`'s `top_layer` item, which also counts the ports on their bond pads |
 | `openroad -no_init -exit -python flow/diode_join.py` | each SRAM antenna diode joins the pin it protects on Metal2 or below, traced through the routed wires |
+| `$PYTHON_EXE checks/topmetal2_wide_space.py` | the kit's rule TM2.bR on the final GDS: 5.0 um of space beside a TopMetal2 line wider than 5.0 um over a run of more than 50 um, checked without the shielding with which the kit's DRC deck passes two wide lines side by side; `--self-test` checks eight small layouts with known answers (in `make unit`) |
 | `openroad -no_init -exit -python checks/floorplan_check.py` | die at its fixed size and no smaller than the netlist needs, utilization, pads by side, SRAM order, orientation, channels and pin edges, keep-outs, corridor, read registers, result-side interface registers, scan flops and routing layers |
 
 The design is one flat level, so flat timing across a hierarchy does not
