@@ -1,19 +1,19 @@
 name,figure,value
 bushlark,bench_mb_cycles,2562
 bushlark,bench_record_latency,3046
-bushlark,cell_area_um2,1.31253e+06
+bushlark,cell_area_um2,1.31376e+06
 bushlark,core_area_um2,3.11232e+06
 bushlark,die_area_um2,6.18517e+06
-bushlark,excepted_endpoints,1776
+bushlark,excepted_endpoints,1770
 bushlark,exceptions,16
-bushlark,hold_slack_ns,0.02561
+bushlark,hold_slack_ns,0.04471
 bushlark,max_delays_ns,7.407
 bushlark,period_ns,7.407
-bushlark,power_mw,94.3297
-bushlark,setup_slack_ns,0.164019
+bushlark,power_mw,94.4182
+bushlark,setup_slack_ns,0.102474
 bushlark,synth_cells,121085
-bushlark,timed_endpoints,41856
-bushlark,wire_length_um,4.64206e+06
+bushlark,timed_endpoints,41853
+bushlark,wire_length_um,4.64936e+06
 bushlark_eco1,bench_mb_cycles,2562
 bushlark_eco1,bench_record_latency,3046
 bushlark_eco1,cell_area_um2,1.27811e+06
