@@ -4,10 +4,10 @@
 # The kit's design rules ask for 5.0 um of space between TopMetal2 lines where
 # at least one of them is wider than 5.0 um and they run side by side for more
 # than 50.0 um. The kit's DRC deck checks this rule with shielding, and so
-# passes two wide lines whose facing edges are also edges of the wide part
-# itself: on this design's power ring it passed a 2.0 um gap between the 10 um
-# VDD and VSS segments. This check applies the rule as the design rules state
-# it, without shielding.
+# passes two wide lines side by side whose facing edges are also edges of
+# their wide parts, such as two 10 um lines 2.0 um apart (the first case of
+# --self-test). This check applies the rule as the design rules state it,
+# without shielding.
 #
 # The wide part of TopMetal2 is what survives shrinking and growing by half the
 # width limit, away from inductor areas, as in the kit's deck. Every edge of
@@ -15,8 +15,8 @@
 # projection of more than the run, is a fault; a pair found from both sides
 # counts once.
 #
-# --self-test checks small layouts with known answers, the first of them the
-# ring gap above, and fails if any answer differs.
+# --self-test checks small layouts with known answers and fails if any answer
+# differs.
 
 import argparse
 import sys

@@ -220,3 +220,13 @@ is standard cells without SRAMs and pads.
      - router 0, antenna 0; decks pass
      - 1,312,528
      - :doc:`run19_clock_balance`
+   * - 20
+     - 7732c45, whole flow from an empty build folder
+     - core ring 5.0 um apart on TopMetal2; synthesis to GDS and views; ``signoff run``, own checks with the TM2.bR check, ``--record``
+     - +0.102 (sign-off)
+     - 0
+     - +0.0447 (sign-off, fast)
+     - 0 before repair, 4 after (global route)
+     - router 0, antenna 0; decks pass; TM2.bR 0 places (own check)
+     - 1,313,758
+     - :doc:`run20_ring_spacing`

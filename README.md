@@ -9,7 +9,7 @@ port, and reads the records from an 8-bit result port. The core runs at
 135 MHz and both ports at 27 MHz. The die holds eight SRAMs, about 80,000
 standard cells and a ring of 49 pads.
 
-![Routed die of run 19 with seal ring and fill: SRAM column near the west edge, logic east of it, pad ring](runs/layout_run19.png)
+![Routed die of run 20 with seal ring and fill: SRAM column near the west edge, logic east of it, pad ring](runs/layout_run20.png)
 
 The design is not signed off. Release 1.3 (commit 7b7ca42, run 15) is the
 latest release. Main holds the RTL of the next release, 2.0: the picture
@@ -19,30 +19,32 @@ bring power at the workload to at most 108 mW (the specification's
 `power_mw` goal, 15% below release 1.3's 127.0 mW). `make signoff` builds
 this RTL to GDS with a single sign-off configuration, `bushlark`.
 
-Run 19 (`runs/run19_clock_balance.rst`) is main's layout, from the flow of
-commit a1a77d2 on 8 threads: its stages up to the diode joins are run
-18b's, whose inputs that commit leaves unchanged, and its ECO, final and
-GDS stages ran anew. `signoff run` on it gives `SIGNOFF OPEN` with 29 passed, `record`
-among them.
+Run 20 (`runs/run20_ring_spacing.rst`) is main's layout, the whole flow
+of commit 7732c45 from an empty build folder on 8 threads. `signoff run` on
+it gives `SIGNOFF OPEN` with 29 passed, `record` among them (at commit
+7806b20).
 Setup and hold in both modes at all three corners, clocks, slew,
 capacitance and fanout, parasitics, DRC, LVS, equivalence with the
 resynthesized RTL, gate simulation, crossings, antennas, IR drop and power
-(94.33 mW at the workload) pass. Open is `top_layer`, which counts the
+(94.42 mW at the workload) pass. Open is `top_layer`, which counts the
 ports on their bond pads (a `tool:` row; the own check of the routed wires
-passes). Of the own checks, only the SRAM diode joins fail: 14 of the 1,034
-SRAM antenna diodes join their pin only above Metal2. Release 2.0 is not
-cut.
+passes). The core ring's TopMetal2 segments stand 5.0 um apart, and the own
+check of the kit's rule TM2.bR, which `signoff`'s DRC does not report,
+passes on the final GDS. Of the own checks, only the SRAM diode joins fail:
+13 of the 1,034 SRAM antenna diodes join their pin only above Metal2.
+Release 2.0 is not cut.
 
 ## Targets and results
 
-Run 19's sign-off figures come from `signoff run` at commit 49010ac,
-whose `runs/signoff.csv` holds run 19's record, and its own-check figures
-from `make own-checks` on the same database. Release 1.3's come from run
+Run 20's sign-off figures come from `signoff run` at commit 7732c45 on its
+final database, and its own-check figures from `make own-checks` on the
+same database; `runs/signoff.csv` holds run 20's record, written by `signoff run
+--record` on the same database (commit 7806b20). Release 1.3's come from run
 15, the flow of commit 77b4987 (stages as in commit 656ddb6), with ECO 1
 on release 1.2's database, and its `--record` run in `runs/signoff.csv` at
 commit 7b7ca42.
 
-| target | specification | main, run 19 | release 1.3, run 15 | status (main) |
+| target | specification | main, run 20 | release 1.3, run 15 | status (main) |
 | --- | --- | --- | --- | --- |
 | throughput, core cycles a macroblock | at most 2,700 | 2,562 | 2,562 | met on RTL |
 | record latency after its last reference word | at most 10,800 cycles | 3,046 | 3,046 | met on RTL |
@@ -53,34 +55,35 @@ commit 7b7ca42.
 | die, fixed at RTL freeze | 2,487 um square (`die_area_um2` at most 6,185,170) | 2,487 um | 2,487 um | met |
 | SRAM area, logic cells | at least 637,000 um2, at most 66,000 | 637,731 um2, 57,342 | 637,731 um2, 57,304 | met |
 | detailed route and antennas | no violation | 0 router violations; `antenna` passes | the same | met |
-| SRAM antenna diodes joined on Metal2 or below | every diode | 1,020 of 1,034 | 1,020 of 1,034 | open |
+| SRAM antenna diodes joined on Metal2 or below | every diode | 1,021 of 1,034 | 1,020 of 1,034 | open |
 | signal layers | Metal1 to Metal5 | no signal or clock wire above Metal5 (own check); `signoff` counts the 35 ports on their TopMetal2 bond pads | the same | open (tool row) |
-| setup, every mode and corner | WNS at least 0 | +0.164 ns (functional mode, slow corner); shift mode +0.394 ns | +0.106 ns | met |
-| hold, every mode and corner | WNS at least 0 | +0.0256 ns (shift mode, slow corner); functional mode +0.0468 ns (fast corner) | +0.0188 ns (fast corner) | met |
-| clock insertion from each pad | at most 3.5 ns | core 3.218 ns, interface 1.464 ns, at slow | core 2.663 ns, interface 1.535 ns, at slow | met |
-| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.439 ns slow, 0.274 ns typical, 0.190 ns fast; interface 0.221 ns slow | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.408 ns slow | met |
-| clock-pin slew at typical | at most 150 ps | 86.5 ps | 104.9 ps | met |
+| setup, every mode and corner | WNS at least 0 | +0.102 ns (functional mode, slow corner); shift mode +0.368 ns | +0.106 ns | met |
+| hold, every mode and corner | WNS at least 0 | +0.0447 ns (fast corner, both modes) | +0.0188 ns (fast corner) | met |
+| clock insertion from each pad | at most 3.5 ns | core 3.283 ns, interface 1.495 ns, at slow | core 2.663 ns, interface 1.535 ns, at slow | met |
+| clock skew per domain, flops and SRAM pins | at most 0.6 ns | core 0.440 ns slow, 0.318 ns typical, 0.238 ns fast; interface 0.219 ns slow | core 0.567 ns slow, 0.379 ns typical, 0.270 ns fast; interface 0.408 ns slow | met |
+| clock-pin slew at typical | at most 150 ps | 99.1 ps | 104.9 ps | met |
 | slew, capacitance and fanout | Liberty's limits, 300 fF, fanout 8 | no pin over (`electrical` 19 of 19) | no pin over | met |
-| hold buffers | under 8% of cell area | 679 buffers, 0.84% | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | met |
+| hold buffers | under 8% of cell area | 801 buffers, 1.00% | 298 buffers, 0.38%; the ECO's two delay cells (33 um2) are not counted by the check, and take it to 0.383% | met |
 | scan chains | eight, shift simulation passes | 55 passed, 0 failed | 55 passed, 0 failed | met |
 | no unknown control output after reset (four-state) | none | 16 passed, 0 failed | 16 passed, 0 failed | met |
-| static IR drop per rail | at most 3% | 0.75% (9.0 mV) | 0.95% (11.4 mV) | met |
-| power at the workload | at most 108 mW (`power_mw`) | 94.33 mW at typical: clock 39.69, registers 27.61, SRAMs 16.13, combinational 10.78, pads 0.12; 39,692 nJ over 420,784 ns | 127.0 mW at typical | met |
-| cell area, placed cells | reported | 1,312,528 um2, 81,092 | 1,278,112 um2, 79,797 | reported |
+| static IR drop per rail | at most 3% | 0.78% (9.3 mV) | 0.95% (11.4 mV) | met |
+| power at the workload | at most 108 mW (`power_mw`) | 94.42 mW at typical: clock 39.71, registers 27.54, SRAMs 16.13, combinational 10.92, pads 0.11; 39,730 nJ over 420,784 ns | 127.0 mW at typical | met |
+| cell area, placed cells | reported | 1,313,758 um2, 81,270 | 1,278,112 um2, 79,797 | reported |
 | LVS | clean | pass | pass | met |
 | DRC, metal density included | clean, no waiver | pass | pass | met |
+| TopMetal2 space beside a line wider than 5.0 um over more than 50 um (kit rule TM2.bR) | 5.0 um | 0 places (own check on the final GDS; the core ring's segments 5.0 um apart) | not checked on its GDS; its ring is drawn 2.0 um apart, as at commit 3a180e0, whose layout has 2 places (known issue) | met |
 
 The frozen check against release 1.2's database and the size of ECO 1 were
 release 1.3's targets (both met in run 15); main is built from its RTL and
 has no ECO. The floorplan check (die, utilization, pads, SRAM order,
 channels, pin edges, keep-outs, result-side registers, scan flops, routing
 layers) runs on the final database in `make signoff`: 40 passed, 0 failed in
-run 19.
+run 20.
 
 ## Open items
 
-- SRAM antenna diodes: 14 join their pin only above Metal2 in run 19 (11
-  SRAM inputs and 3 read-register gates) and in release 1.3 (10 and 4). A
+- SRAM antenna diodes: 13 join their pin only above Metal2 in run 20 (10
+  SRAM inputs and 3 read-register gates) and 14 in release 1.3 (10 and 4). A
   diode that joins its gate only above Metal2 does not protect it while
   Metal1 and Metal2 are etched; the kit's antenna rules, which `signoff`
   runs, pass. Four ways were tried: two drawings of
@@ -91,16 +94,16 @@ run 19.
   (`runs/run11_diode_joins.rst`). The last took the count from 39 to 14.
   What limits it: the detailed router moves jumpered nets again while it
   repairs the rerouted ones, the ECO's reroute moves others, and at the
-  final stage no Metal2 path to the remaining 14 keeps the spacing to the
+  final stage no Metal2 path to the remaining 13 keeps the spacing to the
   other nets' wires.
 - `top_layer` is a `tool:` row: the item counts the ports on their bond
-  pads. Tried again with `signoff` 1.6d in runs 15, 18 and 19, with the
-  same count.
+  pads. Tried again with `signoff` 1.6d in runs 15, 18, 19 and 20, with
+  the same count.
 - The ECO's clock balance takes each buffer to add 0.15 ns at the slow
   corner, read on one database (0.135 ns), and the register tree's upper
   nets east of the window SRAMs still route round the congestion there: the
   balance delays the rest of the domain to meet them, so core insertion at
-  the slow corner is 3.218 ns against the limit of 3.5 ns.
+  the slow corner is 3.283 ns in run 20 against the limit of 3.5 ns.
 - ECO 1 of release 1.3 moved the wires of 15 nets whose pins it did not
   change (83 rerouted in all, against its goal of at most 100; 120 in run
   14). Seven lie within 10 um of a new cell and three within 50 um, where
@@ -116,8 +119,8 @@ run 19.
   read as read two cycles after its last word, which the specification
   states only for a header; both resets together and a reset during a
   configuration packet are not run.
-- Surviving mutants. Run 19's sign-off run lists three, the same as run
-  18's: 6 and 15 among all mutants and 96 among the control mutants.
+- Surviving mutants. Run 20's sign-off run lists three, the same as runs
+  18 and 19's: 6 and 15 among all mutants and 96 among the control mutants.
   Number 6 cannot change an output, by the RTL: the parser's slot lookup
   term is implied by the other term (a check of that condition, added to a
   scratch copy of the RTL, never fired in the twelve bench runs in which it
@@ -176,6 +179,18 @@ build did not meet the release's bar and is replaced by this one. Run 15's
 ECO puts each new cell on a site clear of other nets' Metal2 and adds the
 antenna diodes before routing, in a second pass from the base, instead of a
 repair round on the routed database (`runs/run15_release.rst`).
+
+### Known issues of release 1.3
+
+- `bushlark:drc:rule/TM2.bR`: the core ring's 10 um VDD and VSS segments
+  stand 2.0 um apart on TopMetal2 along the north and south sides, against
+  the 5.0 um that the kit's rule TM2.bR asks beside a line wider than 5.0 um
+  over a run of more than 50 um. The layout of commit 3a180e0, drawn by the
+  same grid script, has it at two places, (1243.44, 347.38) and
+  (1243.44, 2139.86);
+  release 1.3's GDS was not checked for it, and its grid script
+  (`flow/pdn.tcl` at commit 7b7ca42) draws the ring with the same spacing.
+  `signoff`'s DRC does not report it. Main's ring has 5.0 um (run 20).
 
 ## Release 1.2
 
